@@ -151,10 +151,10 @@ module sde_reg_cdc (
     end
   end
 
+  // The response has no reset either, so a core reset cannot change it while the
+  // fabric side may be capturing it on an acknowledge it saw before the reset.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      resp_data <= '0;
-    end else if (c_valid && c_resp) begin
+    if (c_valid && c_resp) begin
       resp_data <= c_rdata;
     end
   end
