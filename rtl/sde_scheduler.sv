@@ -4,6 +4,7 @@ module sde_scheduler #(
 ) (
   input  logic                         clk_core,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   input  logic                         smp_valid,      // beat accepted at the port one edge earlier
   input  logic                         smp_sos,
@@ -76,6 +77,7 @@ module sde_scheduler #(
     logic [127:0] beat;
     logic         load;
     logic         still_active;
+    logic         clk_beat;
 
     assign slot_issue[s] = pending && (phase == SUB_SLOT);
     assign slot_word_end[s] = (beat_in_word == 2'd3) && (sample_index == 3'd7);
@@ -124,9 +126,20 @@ module sde_scheduler #(
         end else if (load && still_active) begin
           pending      <= 1'b1;
           sample_index <= 3'd0;
-          beat         <= smp_data;
         end
       end
+    end
+
+    // The beat register is clocked only when a sample beat loads, which saves its hold multiplexers.
+    sde_clock_gate u_beat_gate (
+      .clk       (clk_core),
+      .enable    (load && !smp_sos),
+      .test_mode (test_mode),
+      .gated_clk (clk_beat)
+    );
+
+    always_ff @(posedge clk_beat) begin
+      beat <= smp_data;
     end
 
     beat_overrun: assert property (@(posedge clk_core) disable iff (!rst_n)
