@@ -1,0 +1,56 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHANNEL_FLOW := $(PROJECT_ROOT)/flow/sde_channel
+CHANNEL_BUILD ?= $(PROJECT_ROOT)/build/sde_channel
+
+# DESIGN
+export DESIGN_NAME = sde_channel
+export DESIGN_NICKNAME = sde_channel
+export PLATFORM = asap7
+export WORK_HOME = $(CHANNEL_BUILD)/flow
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/sde_channel_func.sdc
+export CHANNEL_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# Setup is closed at the slow corner only; flops take LVT from the first entry.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth.v
+
+# FLOORPLAN
+# Outline from the synthesized cells with scan flops (7,643 um2) plus the macros (5,706 um2) at 62 %,
+# in the planned aspect ratio (outline.py).
+export DIE_AREA = 0 0 153.76 144.18
+export CORE_AREA = 1.08 1.08 152.68 143.10
+export FOOTPRINT_TCL = $(CHANNEL_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(CHANNEL_FLOW)/regions.tcl
+
+# A row halo of 4 um fills the 8 um pin channel of each bank pair, so no short rows stay there.
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CHANNEL_FLOW)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW)/place_repair.tcl
+export SKIP_REPORT_METRICS = 1
+
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CHANNEL_FLOW)/cts_ports.tcl
