@@ -1,0 +1,22 @@
+# PLACED TIMING
+# Slow corner (SS, 0.63 V, 100 C) with the SDC's derates and uncertainty, wires estimated from placement.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty $file
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_64x28.lib
+read_db $::env(STAGE_DB)
+read_sdc $::env(TIMING_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set report $::env(TIMING_REPORT)
+report_wns > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $report
