@@ -1,0 +1,13 @@
+# Tool commands for the top level (sde_top); flow/sde_top.mk names only these variables.
+TOP_THREADS ?= 4
+
+# synthesis: NETLIST REPORT_DIR SDC THREADS PARTITION_LIB RTL_FILES..
+TOP_SYNTH_RUN = gatesyn tools/top_gatesyn.tcl
+
+# place and route, on the OpenROAD flow scripts
+TOP_PNR_EXE = /usr/local/bin/laypnr
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(TOP_PNR_EXE)
+TOP_PNR_RUN = $(TOP_PNR_EXE) -exit -no_init -threads $(TOP_THREADS)
+
+# pictures: the place and route tool draws none, so OpenROAD renders them offscreen
+TOP_IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
