@@ -1,0 +1,412 @@
+Timbales-SDE specification
+==========================
+
+Timbales-SDE is the eight-channel sigma-delta bitstream encoder of the cryogenic qubit controller,
+built in ASAP7 for a 1.1 GHz core clock. Each channel turns a multi-tone drive waveform into a
+one-bit pulse-density stream, keeps it in its own bitstream memory and replays it to the qubit's
+pulse driver at 16 bits per cycle (17.6 Gb/s) when a trigger arrives. The channel is one hardened
+partition, ``sde_channel``, placed eight times in the top level, ``sde_top``.
+
+This specification refines the architecture plan. Where a number differs from the plan, the
+section that gives it says why. Every port, register and ordering rule that a testbench checks is
+in the Timbales-SDE interface specification, and each rule is given there once.
+
+Names
+-----
+
+======================== =========================================================================
+Item                     Name
+======================== =========================================================================
+Levels                   ``sde_channel`` (partition), ``sde_top`` (top)
+Clocks                   ``clk_core`` (909 ps, from the PLL), ``clk_fabric`` (2.5 ns, asynchronous)
+Modes                    ``func``, ``shift`` (both clocks at 10 ns)
+Resets                   ``rst_core_n``, ``rst_fabric_n``, active low, one per clock domain
+Sizing parameter         ``NUM_ENGINES`` of ``sde_channel``, 4 to 10, default 8, never overridden
+Channel instances        ``u_ch0`` to ``u_ch7``, channel c in column c mod 4 and row c / 4 (row 0 north)
+======================== =========================================================================
+
+We keep ``NUM_ENGINES`` at 8. The first synthesis of ``sde_channel`` fits the outline below at that
+size, and eight engines are the smallest count that encodes at the replay rate.
+
+The channel partition
+---------------------
+
+Data flows from the sample pins through the scheduler, the engines and the crossbar into the eight
+banks, and from the banks through the replay reader and the gearbox to the bitstream pins. Every
+port of the partition is registered at the boundary in both directions, so each path between the
+top and a partition is one register-to-register hop with only wire between.
+
+Sample stream and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat carries eight consecutive 16-bit samples in two's complement, sample 0 (the oldest) in bits
+15:0. Accepted beats are dealt round-robin to 2 x ``NUM_ENGINES`` slots, starting at slot 0 after a
+core reset. Slot s belongs to engine s mod ``NUM_ENGINES`` as its sub-slot s / ``NUM_ENGINES``.
+Each slot encodes its own segment, so the tone synthesizer interleaves up to 16 segments at the
+planned size.
+
+A descriptor beat opens a segment in its slot, and the following length x 4 sample beats of that
+slot are its samples. Four beats (32 raw samples) make one 64-bit word, and the words go to
+consecutive addresses from the start address, modulo 2,048. A descriptor always restarts its slot
+from rest. It clears the loop state and the held sample (DR-6), drops an unfinished partial word
+and counts a framing error if the slot's segment was unfinished (DR-5). A sample beat that reaches
+an idle slot is dropped and counted.
+
+Each slot holds one beat register and the last raw sample of its previous beat. An engine serves
+its two sub-slots on alternate cycles, so a slot drains one beat in 16 cycles. At eight engines
+the next beat for a slot arrives 16 cycles after the previous one, so the stream runs at one beat
+per cycle without a segment buffer. Because a slot drains on a fixed schedule once loaded,
+``smp_ready`` is computed ahead from that schedule (DR-1). It is raised only when the slot next in
+turn, and the one after it while the port's previous ready may still be taken, will have issued its
+last sample by the cycle in which a beat accepted now reaches it through the registered port. With
+fewer than eight engines the stream runs at 2 x ``NUM_ENGINES`` / 16 beats per cycle on average.
+Above eight engines the stream itself (16 bits per cycle) limits the rate.
+
+Encoder arithmetic
+~~~~~~~~~~~~~~~~~~
+
+The model in ``model/sde_model`` and the RTL agree bit for bit. All values are integers, shifts are
+arithmetic, and nothing is rounded.
+
+For each raw sample s of a slot, in order, the scheduler makes one engine update from two
+interpolated samples and the held sample h (the previous raw sample of the segment, 0 after a
+descriptor)::
+
+    m0 = (h + s) >>> 1        17-bit sum, the result fits 16 bits
+    m1 = s
+    h  <= s
+
+The engine scales both by one half, u = m >>> 1, so the loop input lies in -16,384 to 16,383. With
+feedback v = +1 for an output bit 1 and v = -1 for a bit 0, one filter step from the state
+(x1, x2, x3, x4) is::
+
+    x1' = sat(x1 + u  - v * 32768,   20)     K1 = 2^15
+    x2' = sat(x2 + x1 - v * 262144,  22)     K2 = 2^18
+    x3' = sat(x3 + x2 - v * 1310720, 23)     K3 = 2^20 + 2^18
+    x4' = sat(x4 + x3 - v * 3670016, 24)     K4 = 2^22 - 2^19
+
+    sat(z, N) = min(max(z, -2^N), 2^N - 1)
+
+Every new value uses the state before the step, so x1 is a 21-bit, x2 a 23-bit, x3 a 24-bit and x4
+a 25-bit signed register. This is a fourth-order loop of delaying integrators with distributed
+feedback and no multiplier. Its full scale is F = 2^22 state units.
+
+One update decides two bits b0 (first in time) and b1 by look-ahead. For each candidate
+k = 0 to 3, with b0 = k >> 1, b1 = k & 1, v0 = 2 b0 - 1 and v1 = 2 b1 - 1, the engine runs
+S1 = step(state, u0, v0) and S2 = step(S1, u1, v1), where u0 comes from m0 and u1 from m1. The
+cost is abs(x4 - v0 F) + abs(S1.x4 - v1 F), with x4 taken before the update. The candidate with the
+lowest cost wins, and of equal costs the lowest index. Its bits are emitted and S2 becomes the
+state. The update counts one overload event if saturation acted in either step of the chosen
+candidate.
+
+The RTL computes the same choice with two second steps instead of four. For a given b0 the better
+b1 is 1 exactly when S1.x4 > 0. The cost of b0 = 1 minus that of b0 = 0 is then
+r(S1(1).x4) - r(S1(0).x4) - 2 clamp(x4, -F, F), where r(z) = abs(z - F) for z >= 0 and
+abs(z + F) otherwise, and b0 = 1 wins only when this is negative.
+
+Update j of a word (j = 0 to 31) fills bits 2j (b0) and 2j + 1 (b1), so bit 0 is the first bit
+in time.
+
+The input scaling keeps full-scale inputs inside the loop's stable range for held values, single
+steps and sines. The model tests show no overload for a held full-scale value of either sign and
+for a full-scale step, and the channel workload case (multi-tone segments, every fourth one at full
+scale) counts none. A full-scale square wave with a half period of 8 to 200 samples still drives
+the loop into saturation. We accept this as a known weakness of the loop. Saturation then keeps the
+state bounded, the OVERLOAD flag and the OVERLOADS counter report it, and the next descriptor
+restarts the slot from rest. The directed channel case contains such a wave and expects 99
+overload events.
+
+Engine
+~~~~~~
+
+Each engine holds the loop state of its two sub-slots in flops. Stage 1 reads the state and
+computes both first-step candidates. Stage 2 computes the second steps, the costs, the choice and
+the state write. A sub-slot's state is read in its update cycle and written two cycles later, so
+the loop closes in exactly two cycles while the other sub-slot uses the alternate cycle. The loop
+cannot take another register. It sets the Vt mix, and each engine is placed as one tight region.
+
+A completed word enters a two-entry write buffer with its address. A sub-slot completes at most one
+word per 64 cycles and the crossbar serves a request within a few cycles, so the buffer cannot
+overflow, and an assertion checks it. Each engine has its own clock gate. It is enabled while the
+engine is in reset (DR-3), while an update is in flight or a word is queued, and always in test
+mode. The per-sub-slot state and word registers have gates of their own, opened in the cycle that
+writes them.
+
+Crossbar and banks
+~~~~~~~~~~~~~~~~~~
+
+Eight single-port banks of 256 x 64 bits (``fakeram_256x64`` behind ``sde_bank_ram``) hold 2,048
+words, 128 kbit or 7.4 us of replay. Word address bits 2:0 select the bank and bits 10:3 the row,
+so consecutive words of a segment rotate over the banks. The crossbar has a request register per
+engine, an arbitration register per bank and a bank-input register at each bank. Each bank has a
+round-robin arbiter over the engines' head requests. A replay read to a bank always takes that
+bank's cycle, and a granted write then waits in the arbitration register. Read data returns a fixed
+three cycles after the read request. At eight engines the sustained load is one write and one read
+per four cycles against eight bank accesses per cycle, so conflicts only delay writes.
+
+Playlist, replay reader and gearbox
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The playlist is a 64 x 28 macro (``fakeram7_64x28`` behind ``sde_playlist_ram``), written and read
+through the channel registers. An entry plays words start to start + length - 1 (modulo 2,048),
+repeat + 1 times, then the list moves to the next entry. The list ends at the first entry of
+length 0, and in any case after entry 63 (second review, case 4).
+
+An ARM write starts the reader, which loads entry 0. If its length is 0 the list is empty, the
+reader returns to idle and EMPTY_LIST is set. Otherwise the reader prefetches words into a four-word
+FIFO. The channel counts as armed once the FIFO is full or holds the last word of the whole list,
+so lists of one to three words arm as well (second review, case 1). A trigger then finds either an
+armed channel with its first words ready or an unarmed channel, and a trigger at an unarmed channel
+is counted as missed (DR-4). The reader fetches the next entry while the current one plays, and
+the last word of an entry waits for that fetch, which tells whether the list ends there.
+
+A trigger at an armed channel starts the gearbox. It sends 16 bits per cycle, word bits 15:0 first,
+and reads one word every four cycles, with no gap between words. At the end of the list the reader
+returns to idle and must be armed again. At the partition ports the first 16 bits leave the
+``bs_data`` register two edges after the ``trig`` port register samples the trigger (trig port
+register, gearbox output register, ``bs_`` port register).
+
+The top
+-------
+
+====================== ======= ================================================================ ======================
+Unit                   Clock   Function                                                         Place
+====================== ======= ================================================================ ======================
+``sde_ahb_slave``      fabric  AHB-Lite slave for 32-bit words, ID and CORE_STATUS answered     east strip, north end
+                               locally
+``sde_reg_cdc``        both    four-phase request and acknowledge crossing, data held stable    east strip
+``sde_reg_core``       core    global registers, channel decode, ``cfg_`` requests, flag poll   east strip and spine
+``sde_timebase``       core    64-bit counter, atomic read by snapshot                          east strip
+``sde_trigger_seq``    core    eight-entry trigger queue, ``trig_in`` port register, issue      east strip
+                               register
+``sde_station``        core    pipeline registers of the ``bs_``, ``trig``, ``cfg_`` and reset  spine
+                               paths
+``sde_skid_station``   core    valid/ready sample stations with a two-beat skid                 west edge and spine
+``sde_reset_sync``     each    asynchronous assertion, two-stage release, distribution register by its reset pin
+====================== ======= ================================================================ ======================
+
+The fabric-to-core register crossing is the only data crossing between the clocks. Its request
+fields are held stable while the core side samples them, and the core side holds its response
+through a core reset, so an acknowledge seen by the fabric side always carries its own data. The
+interrupt ``ahb_irq`` is a level built in the core domain and synchronized into the fabric domain.
+``trig_in`` is synchronous to ``clk_core``.
+
+The core side keeps the IRQ_STATUS channel bits by reading every channel's FLAGS register in turn
+whenever the channel bus is free. This needs no extra partition port. Accesses from the register
+port go ahead of the poll.
+
+Sample stations take the channel's own reset from the reset stations, so the west port accepts no
+beat before the reset has left the stations of its channel. Channels in columns 2 and 3 get one
+more sample station than those in columns 0 and 1, which only adds latency to the sample path.
+
+Trigger latency
+~~~~~~~~~~~~~~~
+
+Every channel has the same ten register stages from ``trig_in`` to the top's ``bs_data`` pins.
+
+===== ========================================= ============
+Edge  Register that holds the trigger or data   Level
+===== ========================================= ============
+0     ``trig_in`` port register                 top
+1     issue register of the sequencer           top
+2     trigger station A                         top
+3     trigger station B                         top
+4     ``trig`` port register                    partition
+5     gearbox output register                   partition
+6     ``bs_`` port register                     partition
+7     bitstream station A                       top
+8     bitstream station B                       top
+9     ``bs_data`` output register               top
+===== ========================================= ============
+
+The first valid bits therefore leave the top at the ninth edge after the edge that samples
+``trig_in`` high, on every channel, against the limit of 16. A sequencer entry reaches the issue
+register two cycles after the timebase equals its time, so its first bits are on ``bs_data`` ten
+cycles after that. The station counts are equal on every channel, so the far channels get no extra
+stations, and every hop is kept under about 300 um of wire by the station positions below.
+
+Resets
+~~~~~~
+
+Each domain's reset is asserted asynchronously at its pin, released through a two-stage
+synchronizer and distributed by one more register as a synchronous reset, because ASAP7 has no scan
+flop with an asynchronous reset. The core reset reaches each partition through two reset stations,
+and the partition registers it once at its port and once more for each unit. In test mode the
+synchronizers are bypassed and each reset follows its pin. The minimum lengths and the outcome of
+each reset alone are in the interface specification, Resets at the top.
+
+Floorplan
+---------
+
+Partition size
+~~~~~~~~~~~~~~
+
+The first synthesis of ``sde_channel`` at 909 ps gave 47,826 cells, 11,503 of them registers, and
+7,109 um2 of standard cells without the macros. That is 33% more cells than the plan's estimate of
+36,000, so we set the outline again from it as DR-7 requires.
+
+========================================== ============ ==========================================
+Item                                       Area (um2)   Basis
+========================================== ============ ==========================================
+Standard cells after synthesis             7,109        first synthesis of ``sde_channel``
+Scan flops in place of plain flops         839          11,503 x 0.0729 um2 (SDFHx1 against DFFHQNx1)
+Placement, clock tree and repair           640 to 1,910 8 to 24% of the above
+Placed standard cells                      8,580 to     estimate
+                                           9,860
+Eight banks                                5,618        16.72 x 42 um each (LEF)
+Playlist                                   88           14.63 x 6 um (LEF)
+========================================== ============ ==========================================
+
+At 62% utilization, counted as standard cells and macros over the core, the partition needs 23,000
+to 25,100 um2. We plan 160 x 150 um (24,000 um2). That gives 59.5 to 64.8% over the range of
+layout growth, and 62.2% at its middle (16%). The plan's 150 x 140 um would have reached 68 to 74%.
+The placed utilization of the first layout confirms or corrects this before RTL freeze.
+
+Inside the partition the eight banks form four mirrored pairs whose pin edges face a shared 8 um
+channel, in a 2 x 2 block of pairs (83 x 84 um of macros without halos) against the north edge, because the fakeram
+pins all lie on one edge on M4 and the banks block only M1 to M4. The crossbar reaches them through
+the channels and on M5 and M6 over the banks. The engines sit in a band between the banks and the
+pin edge, the scheduler in the south-west by the sample pins, and the playlist, replay reader and
+gearbox in the south-east by the bitstream pins.
+
+The abstract has all 244 signal pins on its south edge on M5: sample pins on the west half,
+bitstream pins on the east half, ``cfg_``, ``trig``, reset and scan in between, and ``clk_core`` at
+the centre. At four M5 tracks (0.192 um) per pin they take 47 um of the 160 um edge.
+
+Die
+~~~
+
+With partitions of W x H, channels of 10 um between columns and a 5 um margin, the die is
+5 + 4 W + 30 + E wide and 2 H + 75 high (two rows, a 65 um spine and two margins). The 2:1 outline
+then fixes the east strip at E = 4 (H - W) + 115 um. The strip must keep 75 um for the 60 um PLL
+keep-out and the clock trunk beside it, so W may exceed H by 10 um at most. W = 160 and H = 150
+give E = 75 um and a die of 750 x 375 um.
+
+=================================== ====================== ==================================
+Region                              x (um)                 y (um)
+=================================== ====================== ==================================
+Partitions, column c (0 to 3)       5 + 170 c to 165 + 170 c
+Row 0 (north, R0), u_ch0 to u_ch3                          220 to 370
+Row 1 (south, MX), u_ch4 to u_ch7                          5 to 155
+Spine                               5 to 675               155 to 220
+East strip                          675 to 750             0 to 375
+PLL keep-out (blockage M1 to M9)    690 to 750             0 to 45
+Die                                 0 to 750               0 to 375
+=================================== ====================== ==================================
+
+Both rows face the spine with the same pin order, the north row placed R0 and the south row
+mirrored about the x axis.
+
+Spine and west pins
+~~~~~~~~~~~~~~~~~~~
+
+The spine carries the buses between the east strip, the west pins and the eight pin edges. The
+busiest cut is its west end, where all eight sample buses run (128 data, ``smp_sos``,
+``smp_valid`` and ``smp_ready`` per channel, 1,048 wires).
+
+=========================== ======= =================================================
+Cut                         Wires   Buses
+=========================== ======= =================================================
+West end                    1,048   8 sample buses of 131
+Between columns 0 and 1     974     6 sample buses, 2 channels of 94 from the east
+Between columns 1 and 2     900     4 sample buses, 4 channels from the east
+Between columns 2 and 3     826     2 sample buses, 6 channels from the east
+East of column 3            752     8 channels from the east
+=========================== ======= =================================================
+
+A channel's buses from the east are ``cfg_`` (42 out, 33 back), ``bs_`` (17), ``trig`` and its
+reset, 94 wires. The buses run on M4 (48 nm pitch) and M6 (64 nm pitch), 36.5 tracks per um of
+spine height. At half of them usable, about 18 tracks per um, the west end needs 58 um of the
+65 um spine, a margin of 11%.
+
+The 1,048 west pins lie within the spine's span on M4 and M6 at two tracks per pin. The span holds
+677 pins on M4 and 507 on M6, 1,184 in all, which leaves 11% of them spare.
+
+Clocking
+--------
+
+``clk_core`` enters at the south edge next to the PLL keep-out, at about x = 680 um. A designed
+trunk runs north to the spine's centre line (187.5 um) and west along it to the centre of an H-tree
+at x = 340 um (340 um). The H-tree has two levels (170 and 85 um) with its four leaves above the
+column centres, and each leaf drops 32.5 um to the ``clk_core`` pins of the partitions above and
+below it. All eight pins see one wire length of 815 um.
+
+Inside each partition one tree balances the flops and the nine macro clock pins from the pin at the
+centre of the south edge, over at most about 230 um. Every top flop on ``clk_core``, the port
+registers and stations included, is tapped from the trunk and H-tree with its delay matched to the
+partition port registers, which is the top's latency to the partition pin plus the partition's own
+latency to its port registers as the abstract states. Hold between the stations and the port
+registers at the fast corner rests on that match, and so does the sign-off rule that port registers
+lie within 30 ps of their mean arrival.
+
+Clock wires use double width and spacing, on M6 and M7 in the top and on M5 and M6 in a partition
+(DR-8). Clock buffers are LVT (DR-9).
+
+============================================== ============ ======================================
+Clock figure                                   Budget       Derivation
+============================================== ============ ======================================
+Root to each partition pin                     330 ps       815 um at about 40 ps per 100 um
+                                                            gives 326 ps
+Partition pin to its flops and macro pins      250 ps       DR-9
+Root to any flop or macro clock pin            580 ps       against the limit of 650 ps (70 ps
+                                                            margin)
+Skew within a partition                        60 ps        limit
+Skew across the hierarchy                      120 ps       limit
+============================================== ============ ======================================
+
+The larger outline lengthens the trunk from the plan's 770 um to 815 um, which leaves only 4 ps of
+the top's share unused by the wire estimate. We keep the split of DR-9 and check the trunk first in
+the flat insertion report after the first top clock tree. If it exceeds its share, the partition's
+share is the one to shrink, since the sum keeps a 70 ps margin.
+
+``clk_fabric`` has its own small tree at the north end of the east strip. In shift mode both clocks
+run at 10 ns, ``test_mode`` opens every clock gate and bypasses the reset synchronizers, and no scan
+chain mixes the two clock domains.
+
+Power
+-----
+
+Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6. The top has M8 and M9
+straps for the mesh, fed from a bump array on M9, and M7 straps only where they join the mesh to the
+partition straps. The static drop limit of 3% per rail is shared out as 1% inside a partition and
+2% in the top grid, 7 mV and 14 mV of the 0.7 V supply, because the two drops add.
+
+We scale the plan's logic power (35 mW per partition at 36,000 cells) by the synthesized cell count
+to 46.5 mW, and add 28.8 mW of macros (3.5 mW per bank, 0.8 mW for the playlist, both estimates).
+That is 75.3 mW over 0.024 mm2, 3.1 W/mm2, or 4.5 A/mm2 at 0.7 V. The die average is lower, so the
+bump pitch is derived from the partition's density (DR-11).
+
+We estimate the mesh as one sheet fed at a square array of bumps of pitch p, each bump a feed area
+of 10 x 10 um of M9. With straps over 40% of M8 and of M9 for each net, the sheet resistance is
+about 0.87 ohm per square (0.34 and 0.36 ohm per square drawn, from the kit's extraction rules).
+For a feed area of a tenth of the pitch, a finite-difference solution of one bump cell gives a
+worst drop of 0.29 J R p^2 at the centre between four bumps. Of the top's 14 mV we give 10 mV to the
+mesh and 4 mV to the M7 joints and vias, which gives p at most 94 um. We plan a 90 um pitch for each
+of VDD and VSS, the two arrays offset by half a pitch, for an estimated mesh drop of 9.2 mV. The
+static drop at both levels, measured by sign-off on the final layouts, confirms this.
+
+Budgets and checks
+------------------
+
+==================================== ============================ ===================================
+Figure                               Planned                      Limit or goal
+==================================== ============================ ===================================
+Cells, partition                     47,826 (first synthesis)     locked ceiling 72,000
+Cells, top own                       18,552 (first synthesis)     locked ceiling 60,000
+Encode rate at the channel           min(2 x NUM_ENGINES, 16)     ``encode_rate_ratio`` at least
+                                     bits per cycle               0.975 (DR-2)
+Replay rate                          16 bits per cycle            ``bench_stream_bits_per_cycle``
+                                                                  at least 16
+Trigger to first bit                 9 cycles on every channel    at most 16, spread 0
+Insertion delay                      580 ps                       650 ps
+Partition utilization                62.2% (estimate)             62%
+Static drop                          1% partition, 2% top         3% per rail
+SLVT share, hold buffers                                          at most 28% of cells, under 7% of
+                                                                  cell area
+==================================== ============================ ===================================
+
+The encode rate counts the bits of all segments over the cycles from the first beat accepted to the
+last word written, on a workload of 32-word segments. The benches print the figures
+``stream_bits_per_cycle``, ``encode_bits_per_cycle``, ``encode_ideal_bits_per_cycle`` (from the
+ENGINES register), and at the top ``trigger_latency_cycles`` (the largest over the channels) and
+``trigger_latency_spread_cycles``. The Timbales-SDE verification plan lists the runs.
