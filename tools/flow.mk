@@ -1,0 +1,49 @@
+# Commands of the channel partition's synthesis (gatesyn) and layout (laypnr on the ORFS makefile).
+# flow/sde_channel.mk includes this file again once it has set SDE_CHANNEL_*; the rules are made then.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+SDE_CHANNEL_THREADS ?= 8
+
+ifdef SDE_CHANNEL_BUILD
+ifndef SDE_CHANNEL_RULES
+SDE_CHANNEL_RULES := 1
+
+SDE_CHANNEL_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/sde_channel/config.mk \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(SDE_CHANNEL_THREADS) \
+  DONT_USE_CELLS='$(SDE_CHANNEL_DONT_USE)' \
+  -o $(SDE_CHANNEL_RESULTS)/1_2_yosys.v -o $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc
+
+# synthesis
+$(SDE_CHANNEL_BUILD)/synth.v: $(SDE_CHANNEL_RTL) $(SDE_CHANNEL_SDC) tools/gatesyn_channel.tcl
+	mkdir -p $(SDE_CHANNEL_BUILD)/synth
+	$(GATESYN) tools/gatesyn_channel.tcl $@ $(SDE_CHANNEL_BUILD)/synth $(SDE_CHANNEL_SDC) \
+	  $(SDE_CHANNEL_THREADS) $(SDE_CHANNEL_RTL) > $(SDE_CHANNEL_BUILD)/synth/synth.log 2>&1
+
+# layout stages; the results are copied so that the flow reads this netlist and SDC as its own
+sde_channel-results: $(SDE_CHANNEL_BUILD)/synth.v
+	mkdir -p $(SDE_CHANNEL_RESULTS)
+	cp $(SDE_CHANNEL_BUILD)/synth.v $(SDE_CHANNEL_RESULTS)/1_2_yosys.v
+	cp $(SDE_CHANNEL_SDC) $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc
+
+sde_channel-floorplan-run: sde_channel-results
+	$(SDE_CHANNEL_ORFS) floorplan > $(SDE_CHANNEL_BUILD)/floorplan.log 2>&1
+
+sde_channel-place-run: sde_channel-results
+	$(SDE_CHANNEL_ORFS) place > $(SDE_CHANNEL_BUILD)/place.log 2>&1
+
+# a DEF of a stage's database, since OpenROAD can't read the router's .odb
+$(SDE_CHANNEL_BUILD)/%.def: $(SDE_CHANNEL_RESULTS)/%.odb
+	STAGE_DB=$< STAGE_DEF=$@ $(LAYPNR) -exit flow/sde_channel/write_def.tcl > $@.log 2>&1
+
+# placed timing at the slow corner, in both modes
+sde_channel-place-timing: $(SDE_CHANNEL_BUILD)/3_place.def
+	for mode in func shift; do \
+	  STAGE_DB=$(SDE_CHANNEL_RESULTS)/3_place.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
+	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/place_timing_$$mode.txt \
+	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
+	done
+
+endif
+endif
