@@ -1,0 +1,83 @@
+include tools/top_flow.mk
+
+TOP_BUILD := build/sde_top
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_WORK := $(abspath $(TOP_BUILD)/orfs)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/sde_top/base
+TOP_CONFIG := $(abspath flow/sde_top/config.mk)
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+TOP_FUNC_SDC := flow/sdc/sde_top_func.sdc
+TOP_ORFS_CALL = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*" \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Partition views: the channel's abstract and one timing view a corner, each written in its own
+# session from a copy of the channel's SDC without its driving cells.
+TOP_PARTITION_DB ?= $(lastword $(wildcard build/sde_channel/flow/results/asap7/sde_channel/base/2_floorplan.odb build/sde_channel/flow/results/asap7/sde_channel/base/3_place.odb))
+TOP_CORNERS := slow fast
+
+.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops
+
+# SYNTHESIS
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_gatesyn.tcl $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
+	mkdir -p $(TOP_BUILD)/synth
+	$(TOP_SYNTH_RUN) $@ $(TOP_BUILD)/synth $(TOP_FUNC_SDC) $(TOP_THREADS) \
+		$(or $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib),none) $(TOP_RTL) > $(TOP_BUILD)/synth/synth.log 2>&1
+
+sde_top-synth: $(TOP_BUILD)/synth.v
+	@grep -h "cells, .* registers" $(TOP_BUILD)/synth/synth.log
+
+# PARTITION VIEWS
+$(TOP_BUILD)/channel_views.sdc: flow/sdc/sde_channel_func.sdc
+	mkdir -p $(TOP_BUILD)
+	grep -v set_driving_cell $< > $@
+
+sde_top-views: $(TOP_BUILD)/channel_views.sdc
+	mkdir -p $(TOP_VIEWS)
+	for corner in $(TOP_CORNERS); do \
+		TOP_VIEW_CORNER=$$corner TOP_VIEW_DB=$(TOP_PARTITION_DB) TOP_VIEW_SDC=$(TOP_BUILD)/channel_views.sdc \
+		TOP_VIEW_DIR=$(TOP_VIEWS) $(TOP_PNR_RUN) flow/sde_top/partition_views.tcl \
+			> $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# FLOORPLAN AND PLACEMENT
+$(TOP_BUILD)/floorplan.mk: $(TOP_VIEWS)/sde_channel.lef flow/sde_top/floorplan.py
+	python3 flow/sde_top/floorplan.py --lef $< --tcl $(TOP_BUILD)/floorplan_numbers.tcl --mk $@ \
+		> $(TOP_BUILD)/floorplan_plan.txt
+	@tail -1 $(TOP_BUILD)/floorplan_plan.txt
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth.v $(TOP_FUNC_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $< $@
+
+# The flow takes the netlist as given (-o), so it cannot see when it changed: every floorplan
+# run starts again from the netlist.
+sde_top-floorplan: $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/floorplan.mk
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	$(TOP_ORFS_CALL) floorplan
+
+sde_top-place: sde_top-floorplan
+	$(TOP_ORFS_CALL) place place_repair_timing
+
+# DEFS, PICTURES AND HOPS
+sde_top-defs:
+	for stage in 2_floorplan 3_place 3_6_place_repair_timing; do \
+		if [ -f $(TOP_RESULTS)/$$stage.odb ]; then \
+			TOP_STAGE_DB=$(TOP_RESULTS)/$$stage.odb TOP_STAGE_DEF=$(TOP_BUILD)/$$stage.def \
+			$(TOP_PNR_RUN) flow/sde_top/write_def.tcl > $(TOP_BUILD)/$$stage.def.log 2>&1 || exit 1; \
+		fi; \
+	done
+
+sde_top-images: sde_top-defs
+	mkdir -p runs/images
+	for stage in 2_floorplan 3_place 3_6_place_repair_timing; do \
+		if [ -f $(TOP_BUILD)/$$stage.def ]; then \
+			TOP_IMAGE_DEF=$(TOP_BUILD)/$$stage.def TOP_IMAGE_PNG=runs/images/sde_top_$$stage.png \
+			TOP_IMAGE_LEFS="$(TOP_VIEWS)/sde_channel.lef" $(TOP_IMAGE_RUN) flow/sde_top/save_image.tcl \
+				> $(TOP_BUILD)/$$stage.image.log 2>&1 || exit 1; \
+		fi; \
+	done
+
+sde_top-hops:
+	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb $(TOP_PNR_RUN) flow/sde_top/report_hops.tcl | tee $(TOP_BUILD)/hops.txt
