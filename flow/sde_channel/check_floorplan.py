@@ -244,7 +244,7 @@ def check_scan(report, design):
                 master = components.get(instance, {}).get("master", "")
                 if pin == "SI" and instance in flops:
                     found.append(instance)
-                elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                elif pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB")):
                     output = net_of.get((instance, "Y"))
                     if output:
                         queue.append(output)

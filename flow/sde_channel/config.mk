@@ -23,10 +23,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth.v
 
 # FLOORPLAN
-# Outline from the synthesized cells with scan flops (7,643 um2) plus the macros (5,706 um2) at 62 %,
-# in the planned aspect ratio (outline.py).
-export DIE_AREA = 0 0 153.76 144.18
-export CORE_AREA = 1.08 1.08 152.68 143.10
+# The specification's outline of 160 x 150 um: cells with scan flops and 16 % layout growth plus the
+# macros at 62 % (outline.py gives it from a netlist).
+export DIE_AREA = 0 0 160.0 150.0
+export CORE_AREA = 1.08 1.08 158.92 148.92
 export FOOTPRINT_TCL = $(CHANNEL_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW)/macros.tcl

@@ -7,6 +7,7 @@ import os
 import re
 
 UTILIZATION = 0.62
+LAYOUT_GROWTH = 0.16  # placement, clock tree and repair: the middle of the 8 to 24 % seen on ASAP7
 ASPECT = 140.0 / 150.0  # height over width, as planned
 ROW_HEIGHT = 0.27
 CORE_MARGIN = 1.08
@@ -54,11 +55,13 @@ def main():
             else:
                 cells += sizes[master]
 
-    core_area = (cells + macros) / UTILIZATION
+    placed = cells * (1 + LAYOUT_GROWTH)
+    core_area = (placed + macros) / UTILIZATION
     width = math.sqrt(core_area / ASPECT)
     height = ROW_HEIGHT * math.ceil(width * ASPECT / ROW_HEIGHT)
     width = round(core_area / height, 2)
     print(f"cells {count} ({flops} scan flops), cell area {cells:.0f} um2, macro area {macros:.0f} um2")
+    print(f"placed cells {placed:.0f} um2 with {100 * LAYOUT_GROWTH:.0f} % growth")
     print(f"core at {100 * UTILIZATION:.0f} %: {width:.2f} x {height:.2f} um")
     print(f"DIE_AREA = 0 0 {width + 2 * CORE_MARGIN:.2f} {height + 2 * CORE_MARGIN:.2f}")
 
