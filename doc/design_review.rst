@@ -1,0 +1,138 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it, and the
+plan was fixed as below. A second review of the plan found four more cases, settled the same way.
+Each row names the test or run that covers it. The benches and runs are those of the
+Timbales-SDE verification plan.
+
+Design review of the architecture plan
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With ``smp_ready`` computed from the slot's present state and registered at the port, the
+       ready for the beat due 16 cycles after a load is decided while the slot still holds a
+       sample, so 16 beats take 18 cycles (14.2 bits per cycle against 16).
+     - high
+     - Ready is computed ahead on the slot's fixed drain schedule (specification, Sample stream and
+       scheduler).
+     - Channel and top workload runs, ``encode_rate_ratio`` at least 0.975.
+   * - DR-2
+     - At 10 engines the stream gives each engine 1.6 bits per cycle against a per-engine goal of
+       1.95.
+     - medium
+     - The goal is the ratio of the measured channel rate to min(2 x NUM_ENGINES, 16).
+     - The ``encode_rate_ratio`` goal in every sign-off run of ``sde_channel``.
+   * - DR-3
+     - The engine clock gate opened only on flags behind the gate, so during reset an engine could
+       see no edge and keep unknown pointers and enables.
+     - high
+     - The gate enable also holds during reset.
+     - Four-state reset simulation (planned), channel reset run from a random start state.
+   * - DR-4
+     - A trigger a few cycles after the ARM write found the channel armed with an empty FIFO, so its
+       first bits came late or were garbage.
+     - high
+     - A channel counts as armed only once its FIFO is full or holds the last word of the list, and
+       an earlier trigger is ignored and counted as missed.
+     - Top arm and trigger run (``trig_in`` at every cycle from before to after the ARM write),
+       channel trigger run.
+   * - DR-5
+     - A descriptor sent mid-segment was encoded as samples into the old segment's words, and the
+       rest fell on an idle slot with no defined outcome.
+     - medium
+     - A descriptor always opens a new segment, drops the partial word and counts a framing error.
+       A sample beat at an idle slot is dropped and counted.
+     - Channel framing run, against the bench's model.
+   * - DR-6
+     - A segment ending at +30,000 made the next segment in its slot start with a half-scale step
+       into a loop at rest.
+     - medium
+     - A descriptor clears the held sample together with the loop state.
+     - Model tests, directed channel case, channel framing run (segments after full-scale ones).
+   * - DR-7
+     - The named flops and adders came to about 5,700 um2 before layout growth against 5,500 planned,
+       putting a 140 x 130 um partition at 65 to 71%.
+     - high
+     - Plan 7,300 um2 of placed cells in 150 x 140 um. The first synthesis then gave 7,109 um2
+       before scan and layout growth, so the outline was set again to 160 x 150 um and the die to
+       750 x 375 um (specification, Partition size).
+     - First synthesis of ``sde_channel``, placed utilization of the first layout (planned).
+   * - DR-8
+     - The plan put partition clock wires on M7, above the partition's top layer M6.
+     - medium
+     - Partition clocks on M5 and M6, top clocks on M6 and M7.
+     - Sign-off routing layer check and the CI layer check.
+   * - DR-9
+     - About 320 ps of trunk plus a partition tree of about 300 ps left 10 to 30 ps against the
+       650 ps insertion limit.
+     - medium
+     - LVT clock buffers, at most 330 ps to each partition pin and 250 ps inside. The larger outline
+       leaves 4 ps of the top's share (specification, Clocking).
+     - Flat insertion and skew script after the first clock tree at both levels (planned).
+   * - DR-10
+     - Counting the output register's clock latency against the east outputs' 50% budget gave -25
+       to -45 ps.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the interface registers, as
+       sign-off times them, and those registers lie within 30 ps of their mean.
+     - Sign-off timing and clocks at ``sde_top``.
+   * - DR-11
+     - A bump pitch from the die's average of 2.2 W/mm2 would starve the partitions at about
+       3 W/mm2.
+     - low
+     - The pitch is derived from the partition's density (specification, Power).
+     - Sign-off static drop at both levels.
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - Entry 0 {repeat 0, length 3, start 0} and entry 1 of length 0. The prefetch stops with three
+       words in the four-word FIFO, so the channel is never armed.
+     - high
+     - A channel is armed when its FIFO is full or holds the last word of the list. An empty list
+       returns the reader to idle and sets EMPTY_LIST.
+     - Channel playlist run (lists of one to five words, an empty list), channel trigger run
+       (one- and two-word sweeps), replay cases of one to three words and the empty list.
+   * - 2
+     - A timed entry whose time has passed never matches an equality compare again, and blocks the
+       queue for good. A greater-or-equal compare would fire it late.
+     - high
+     - A head whose time has passed is removed without firing and sets the sticky SEQ_LATE.
+       Entries at least 4 cycles apart fire on time (interface specification, Timebase and trigger
+       sequencer).
+     - Top sequencer run (entries 4 apart, a passed entry, an entry that passes behind the head, a
+       64-bit compare, overflow and flush), model tests.
+   * - 3
+     - A large sample can overflow the fourth-order loop, with no defined recovery.
+     - high
+     - The input is scaled by one half, the state widths and saturation are given bit-exactly, and
+       saturation counts in OVERLOADS and FLAGS.OVERLOAD. A full-scale square wave with a half
+       period of 8 to 200 samples still saturates. We accept that as a known weakness, reported by
+       the flag and bounded by saturation, and the next descriptor restarts from rest.
+     - Model tests (full-scale values and step), channel workload (full-scale multi-tone peaks
+       without overload), directed case and channel framing run (a square wave that overloads).
+   * - 4
+     - A list that uses all 64 entries has no defined end.
+     - medium
+     - The list ends after entry 63 even without an entry of length 0, during the prefetch too.
+     - Channel playlist run and the replay case of 64 entries.
