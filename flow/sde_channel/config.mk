@@ -52,5 +52,7 @@ export SKIP_REPORT_METRICS = 1
 
 
 # CLOCK TREE
+# Clock buffers are LVT (the specification's insertion budget rests on it).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/cts_ports.tcl

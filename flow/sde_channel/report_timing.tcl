@@ -9,6 +9,11 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_64x28.lib
 read_db $::env(STAGE_DB)
+
+# Behind the tree the clocks are propagated and the port budgets count from the registers' mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
@@ -18,5 +23,9 @@ report_wns > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_design_area >> $report
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  report_clock_skew -digits 1 >> $report
+  report_clock_latency -digits 1 >> $report
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report

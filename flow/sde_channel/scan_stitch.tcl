@@ -75,6 +75,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chain $chain: [expr {$last - $first + 1}] flops"
 }
 
+# PORT BUFFERS
+# The flow buffers ports before the chains exist and skips inputs under case analysis, so the scan
+# inputs get their buffers here, each placed at its pin.
+proc buffer_input {block name index} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set inner [odb::dbNet_create $block "scan_port_net_$index"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "scan_port_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set pin_box [lindex [$bterm getBPins] 0]
+  set box [$pin_box getBBox]
+  $buffer setLocation [$box xMin] [[[ord::get_db_block] getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+set ports {scan_en test_mode}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend ports "scan_in\[$chain\]"
+}
+set index 0
+foreach name $ports {
+  buffer_input $block $name $index
+  incr index
+}
+
 # Tie cells that no longer drive anything go, the placeholder of the swap step among them.
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
