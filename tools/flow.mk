@@ -33,6 +33,9 @@ sde_channel-floorplan-run: sde_channel-results
 sde_channel-place-run: sde_channel-results
 	$(SDE_CHANNEL_ORFS) place > $(SDE_CHANNEL_BUILD)/place.log 2>&1
 
+sde_channel-cts-run: sde_channel-results
+	$(SDE_CHANNEL_ORFS) cts > $(SDE_CHANNEL_BUILD)/cts.log 2>&1
+
 # a DEF of a stage's database, since OpenROAD can't read the router's .odb
 $(SDE_CHANNEL_BUILD)/%.def: $(SDE_CHANNEL_RESULTS)/%.odb
 	STAGE_DB=$< STAGE_DEF=$@ $(LAYPNR) -exit flow/sde_channel/write_def.tcl > $@.log 2>&1
