@@ -12,6 +12,7 @@ include tools/flow.mk
 
 .PHONY: sde_channel-synth sde_channel-floorplan sde_channel-place sde_channel-image sde_channel-check
 .PHONY: sde_channel-results sde_channel-floorplan-run sde_channel-place-run sde_channel-place-timing
+.PHONY: sde_channel-cts sde_channel-cts-run sde_channel-cts-timing sde_channel-clean
 
 sde_channel-synth: $(SDE_CHANNEL_BUILD)/synth.v
 
@@ -22,10 +23,21 @@ sde_channel-place: sde_channel-place-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_3_place_gp.def $(SDE_CHANNEL_BUILD)/3_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-place-timing
 
-sde_channel-image: $(SDE_CHANNEL_BUILD)/3_place.def
+# a first clock tree, not yet balanced
+sde_channel-cts: sde_channel-cts-run
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-cts-timing
+
+sde_channel-image: $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_place.def
 	mkdir -p runs/images
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_IMAGE=$(CURDIR)/runs/images/sde_channel_placed.png \
-	  openroad -exit flow/sde_channel/image.tcl > $(SDE_CHANNEL_BUILD)/image.log 2>&1
+	for stage in floorplan place; do \
+	  def=$(SDE_CHANNEL_BUILD)/2_floorplan.def; [ $$stage = place ] && def=$(SDE_CHANNEL_BUILD)/3_place.def; \
+	  QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$def LAYOUT_IMAGE=$(CURDIR)/runs/images/sde_channel_$$stage.png \
+	    openroad -exit flow/sde_channel/image.tcl > $(SDE_CHANNEL_BUILD)/image_$$stage.log 2>&1 || exit 1; \
+	done
 
 sde_channel-check: $(SDE_CHANNEL_BUILD)/3_place.def
 	$(PYTHON) flow/sde_channel/check_floorplan.py --def $< --config flow/sde_channel/config.mk
+
+# The flow does not follow the hook scripts, so a changed hook needs a clean layout.
+sde_channel-clean:
+	rm -rf $(SDE_CHANNEL_BUILD)/flow $(SDE_CHANNEL_BUILD)/*.def $(SDE_CHANNEL_BUILD)/*.def.log
