@@ -21,11 +21,16 @@ $(SDE_CHANNEL_BUILD)/synth.v: $(SDE_CHANNEL_RTL) $(SDE_CHANNEL_SDC) tools/gatesy
 	$(GATESYN) tools/gatesyn_channel.tcl $@ $(SDE_CHANNEL_BUILD)/synth $(SDE_CHANNEL_SDC) \
 	  $(SDE_CHANNEL_THREADS) $(SDE_CHANNEL_RTL) > $(SDE_CHANNEL_BUILD)/synth/synth.log 2>&1
 
-# layout stages; the results are copied so that the flow reads this netlist and SDC as its own
+# layout stages; the netlist and SDC are copied in as the flow's own, and make is told (-o) never to
+# remake them, so a new netlist or SDC clears the flow's results here instead
 sde_channel-results: $(SDE_CHANNEL_BUILD)/synth.v
 	mkdir -p $(SDE_CHANNEL_RESULTS)
-	cp $(SDE_CHANNEL_BUILD)/synth.v $(SDE_CHANNEL_RESULTS)/1_2_yosys.v
-	cp $(SDE_CHANNEL_SDC) $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc
+	if ! cmp -s $(SDE_CHANNEL_BUILD)/synth.v $(SDE_CHANNEL_RESULTS)/1_2_yosys.v || \
+	   ! cmp -s $(SDE_CHANNEL_SDC) $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc; then \
+	  rm -f $(SDE_CHANNEL_RESULTS)/[1-6]_*; \
+	  cp $(SDE_CHANNEL_BUILD)/synth.v $(SDE_CHANNEL_RESULTS)/1_2_yosys.v; \
+	  cp $(SDE_CHANNEL_SDC) $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc; \
+	fi
 
 sde_channel-floorplan-run: sde_channel-results
 	$(SDE_CHANNEL_ORFS) floorplan > $(SDE_CHANNEL_BUILD)/floorplan.log 2>&1
@@ -46,6 +51,14 @@ sde_channel-place-timing: $(SDE_CHANNEL_BUILD)/3_place.def
 	  STAGE_DB=$(SDE_CHANNEL_RESULTS)/3_place.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
 	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/place_timing_$$mode.txt \
 	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
+	done
+
+# timing behind the trial clock tree, clocks propagated
+sde_channel-cts-timing: $(SDE_CHANNEL_BUILD)/4_cts.def
+	for mode in func shift; do \
+	  CLOCK_TREE_BUILT=1 STAGE_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
+	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/cts_timing_$$mode.txt \
+	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/cts_timing_$$mode.log 2>&1 || exit 1; \
 	done
 
 endif
