@@ -14,9 +14,9 @@ TOP_ORFS_CALL = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 # Partition views: the channel's abstract and one timing view a corner, each written in its own
 # session from a copy of the channel's SDC without its driving cells.
 TOP_PARTITION_DB ?= $(lastword $(wildcard build/sde_channel/flow/results/asap7/sde_channel/base/2_floorplan.odb build/sde_channel/flow/results/asap7/sde_channel/base/3_place.odb))
-TOP_CORNERS := slow fast
+TOP_CORNERS := slow typical fast
 
-.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops
+.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_gatesyn.tcl $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
@@ -71,13 +71,30 @@ sde_top-defs:
 
 sde_top-images: sde_top-defs
 	mkdir -p runs/images
-	for stage in 2_floorplan 3_place 3_6_place_repair_timing; do \
+	for stage in 2_floorplan 3_6_place_repair_timing; do \
 		if [ -f $(TOP_BUILD)/$$stage.def ]; then \
-			TOP_IMAGE_DEF=$(TOP_BUILD)/$$stage.def TOP_IMAGE_PNG=runs/images/sde_top_$$stage.png \
+			TOP_IMAGE_DEF=$(TOP_BUILD)/$$stage.def TOP_IMAGE_PNG=$(CURDIR)/runs/images/sde_top_$$stage.png \
 			TOP_IMAGE_LEFS="$(TOP_VIEWS)/sde_channel.lef" $(TOP_IMAGE_RUN) flow/sde_top/save_image.tcl \
 				> $(TOP_BUILD)/$$stage.image.log 2>&1 || exit 1; \
 		fi; \
 	done
+	TOP_IMAGE_DEF=$(TOP_BUILD)/3_6_place_repair_timing.def TOP_IMAGE_PNG=$(CURDIR)/runs/images/sde_top_placed_spine_east.png \
+	TOP_IMAGE_AREA="$$(awk '/floorplan_die/ {gsub(/[{}]/, ""); print $$5 - 200, 130, $$5, 250}' $(TOP_BUILD)/floorplan_numbers.tcl)" \
+	TOP_IMAGE_LEFS="$(TOP_VIEWS)/sde_channel.lef" $(TOP_IMAGE_RUN) flow/sde_top/save_image.tcl > $(TOP_BUILD)/zoom.image.log 2>&1
 
 sde_top-hops:
 	TOP_STAGE_DB=$(TOP_RESULTS)/3_place.odb $(TOP_PNR_RUN) flow/sde_top/report_hops.tcl | tee $(TOP_BUILD)/hops.txt
+
+# PLACED TIMING
+# Setup at the slow corner and hold at the fast one (and typical), on the partitions' timing views, ideal clocks.
+TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+sde_top-timing:
+	for mode in func shift; do \
+		for corner in $(TOP_CORNERS); do \
+			TOP_TIMING_CORNER=$$corner TOP_TIMING_SDC=flow/sdc/sde_top_$$mode.sdc TOP_VIEWS=$(TOP_VIEWS) \
+			TOP_STAGE_DB=$(TOP_PLACED_DB) $(TOP_PNR_RUN) flow/sde_top/report_timing.tcl \
+				> $(TOP_BUILD)/timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
+		done; \
+	done
+	@grep -H "^tns\|^worst slack" $(TOP_BUILD)/timing_*.txt

@@ -50,3 +50,6 @@ export IO_PLACER_V = M5 M7
 # Station and unit registers are fenced along the spine and in the east strip before global
 # placement (stations.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/stations.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sde_top/layer_rc.tcl

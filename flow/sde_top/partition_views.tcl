@@ -2,7 +2,7 @@
 # Each timing view is written in a session with only its own corner loaded, so that no view
 # carries another corner's clock-to-output.
 set corner $::env(TOP_VIEW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
     foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {

@@ -8,8 +8,11 @@ foreach lef $::env(TOP_IMAGE_LEFS) {
 }
 read_def $::env(TOP_IMAGE_DEF)
 
-# Power straps and fill hide the partitions and stations, so they stay off the picture.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $::env(TOP_IMAGE_PNG)
+# Power straps and the signal routing layers hide the partitions and stations, so only the
+# cells, the partition outlines, the pins and the keep-out are drawn.
+set area {}
+if {[info exists ::env(TOP_IMAGE_AREA)]} {
+    set area [list -area $::env(TOP_IMAGE_AREA)]
+}
+save_image {*}$area -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} $::env(TOP_IMAGE_PNG)
