@@ -20,9 +20,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # PORT ELECTRICALS
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS
