@@ -1,13 +1,15 @@
 # Tool commands for the top level (sde_top); flow/sde_top.mk names only these variables.
+# GATESYN and LAYPNR are shared with the channel's include (tools/flow.mk).
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
 TOP_THREADS ?= 4
 
 # synthesis: NETLIST REPORT_DIR SDC THREADS PARTITION_LIB RTL_FILES..
-TOP_SYNTH_RUN = gatesyn tools/top_gatesyn.tcl
+TOP_SYNTH_RUN = $(GATESYN) tools/top_gatesyn.tcl
 
 # place and route, on the OpenROAD flow scripts
-TOP_PNR_EXE = /usr/local/bin/laypnr
-TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(TOP_PNR_EXE)
-TOP_PNR_RUN = $(TOP_PNR_EXE) -exit -no_init -threads $(TOP_THREADS)
+TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(LAYPNR)
+TOP_PNR_RUN = $(LAYPNR) -exit -no_init -threads $(TOP_THREADS)
 
 # pictures: the place and route tool draws none, so OpenROAD renders them offscreen
 TOP_IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
