@@ -5,7 +5,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 TOP_THREADS ?= 4
 
 # synthesis: NETLIST REPORT_DIR SDC THREADS PARTITION_LIB RTL_FILES..
-TOP_SYNTH_RUN = $(GATESYN) tools/top_gatesyn.tcl
+TOP_SYNTH_SCRIPT = tools/top_gatesyn.tcl
+TOP_SYNTH_RUN = $(GATESYN) $(TOP_SYNTH_SCRIPT)
 
 # place and route, on the OpenROAD flow scripts
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(LAYPNR)
