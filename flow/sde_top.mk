@@ -19,7 +19,7 @@ TOP_CORNERS := slow typical fast
 .PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing
 
 # SYNTHESIS
-$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_gatesyn.tcl $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
+$(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
 	mkdir -p $(TOP_BUILD)/synth
 	$(TOP_SYNTH_RUN) $@ $(TOP_BUILD)/synth $(TOP_FUNC_SDC) $(TOP_THREADS) \
 		$(or $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib),none) $(TOP_RTL) > $(TOP_BUILD)/synth/synth.log 2>&1
