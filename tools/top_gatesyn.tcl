@@ -6,7 +6,7 @@ set rtl_files [lrange $argv 5 end]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES
-# LVT comes first and sets the time unit (ps); the partition's Liberty is in ns and must come last.
+# LVT comes first and sets the time unit (ps); the partition's timing view comes last.
 foreach vt {LVT RVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
 }
