@@ -104,6 +104,7 @@ module sde_channel #(
   ) u_scheduler (
     .clk_core      (clk_core),
     .rst_n         (rst_scheduler_q),
+    .test_mode     (test_mode),
     .smp_valid     (smp_accept_q),
     .smp_sos       (smp_sos_q),
     .smp_data      (smp_data_q),
