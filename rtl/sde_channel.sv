@@ -1,6 +1,6 @@
 // One sigma-delta encoder channel with its bitstream memory and replay path.
 module sde_channel #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

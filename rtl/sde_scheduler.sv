@@ -1,6 +1,6 @@
 // Segment scheduler dealing sample beats to the engines' sub-slots and interpolating them by two.
 module sde_scheduler #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   input  logic                         clk_core,
   input  logic                         rst_n,
