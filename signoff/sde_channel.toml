@@ -1,0 +1,29 @@
+include = "signoff/sde_channel.limits.toml"
+design = "designs/sde_channel.json"
+
+[files]
+synth = "build/sde_channel/synth.v"
+def = "build/sde_channel/final.def"
+gds = "build/sde_channel/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sde_channel_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sde_channel_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

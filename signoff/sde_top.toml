@@ -1,0 +1,61 @@
+include = "signoff/sde_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sde_top/synth.v"
+def = "build/sde_top/final.def"
+gds = "build/sde_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sde_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sde_top_shift.sdc"]
+
+[[macro]]
+name = "sde_channel"
+lef = "build/sde_top/views/sde_channel.lef"
+gds = "build/sde_channel/final.gds"
+lib = { slow = "build/sde_top/views/sde_channel_slow.lib", typical = "build/sde_top/views/sde_channel_typical.lib", fast = "build/sde_top/views/sde_channel_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# PORTS
+# Every port is driven by a four-times buffer and loads 5 fF, as the partition's ports are.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties the top's own scan outputs low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through two-stage synchronizers"
