@@ -27,3 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# PORTS
+# One budget set for all eight placements: half the core period outside, in both modes.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
