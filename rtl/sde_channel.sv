@@ -42,12 +42,13 @@ module sde_channel #(
 
   // RESET DISTRIBUTION
   // The port register feeds one register per unit, so each unit leaves reset two edges after the port.
+  // The register block takes the port register itself, so that a request in the first cycle after
+  // the reset, which reaches it one edge later, is served.
   logic                   rst_port_q;
   logic                   rst_scheduler_q;
   logic [NUM_ENGINES-1:0] rst_engine_q;
   logic                   rst_xbar_q;
   logic                   rst_replay_q;
-  logic                   rst_regs_q;
   logic                   rst_ports_q;
   logic                   port_rst_n;
 
@@ -57,7 +58,6 @@ module sde_channel #(
     rst_engine_q    <= {NUM_ENGINES{rst_port_q}};
     rst_xbar_q      <= rst_port_q;
     rst_replay_q    <= rst_port_q;
-    rst_regs_q      <= rst_port_q;
     rst_ports_q     <= rst_port_q;
   end
 
@@ -276,7 +276,7 @@ module sde_channel #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_regs (
     .clk_core        (clk_core),
-    .rst_n           (rst_regs_q),
+    .rst_n           (rst_port_q),
     .cfg_req         (cfg_req_q),
     .cfg_write       (cfg_write_q),
     .cfg_addr        (cfg_addr_q),
