@@ -23,10 +23,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth.v
 
 # FLOORPLAN
-# The specification's outline of 160 x 150 um: cells with scan flops and 16 % layout growth plus the
-# macros at 62 % (outline.py gives it from a netlist).
-export DIE_AREA = 0 0 160.0 150.0
-export CORE_AREA = 1.08 1.08 158.92 148.92
+# Outline of 150 x 140 um: the six-engine netlist with scan flops and 16 % layout growth, plus the
+# macros, at 62 % of the core (outline.py gives it from a netlist).
+export DIE_AREA = 0 0 150.0 140.0
+export CORE_AREA = 1.08 1.08 148.92 138.92
 export FOOTPRINT_TCL = $(CHANNEL_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CHANNEL_FLOW)/macros.tcl
