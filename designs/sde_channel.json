@@ -12,21 +12,56 @@
     "rtl/sde_channel.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sde_channel_tb",
-    "files": ["tb/sde_channel_tb.sv"],
+    "files": [
+      "tb/sde_channel_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=framing",
+      "+test=playlist",
+      "+test=trigger",
+      "+test=reset +seed=1",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sde_model/channel.py",
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sde_channel/config.mk", "sdc": ["flow/sdc/sde_channel_func.sdc"]},
-  "goal": {"figure": "encode_rate_ratio", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sde_channel/config.mk",
+    "sdc": [
+      "flow/sdc/sde_channel_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "encode_rate_ratio",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
