@@ -8,7 +8,7 @@ PYTHON ?= python3
 -include flow/sde_channel.mk
 -include flow/sde_top.mk
 
-.PHONY: help ci model-test bench mutants early signoff clean
+.PHONY: help ci model-test bench mutants flow-ci early signoff clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -19,7 +19,7 @@ $(BUILD):
 
 # REFERENCE MODEL
 model-test: | $(BUILD)
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/flow
 
 # FUNCTION CHECKS
 bench: | $(BUILD)
@@ -30,7 +30,22 @@ mutants: | $(BUILD)
 	signoff run signoff/sde_channel.toml --only mutants --out $(BUILD)/ci/sde_channel.mutants
 	signoff run signoff/sde_top.toml --only mutants --out $(BUILD)/ci/sde_top.mutants
 
-ci: model-test bench
+# LAYOUT AT FULL SIZE, AS FAR AS EACH LEVEL GOES
+flow-ci:
+	$(MAKE) sde_channel-place
+	$(MAKE) sde_channel-check
+	$(PYTHON) flow/check_slack.py --level sde_channel $(BUILD)/sde_channel/place_timing_func.txt $(BUILD)/sde_channel/place_timing_shift.txt
+	$(MAKE) sde_top-views sde_top-synth
+	$(MAKE) sde_top-place
+	$(MAKE) sde_top-defs sde_top-timing
+	$(PYTHON) flow/check_slack.py --level sde_top $(BUILD)/sde_top/timing_*_slow.txt $(BUILD)/sde_top/timing_*_fast.txt
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUTS
+early:
+	signoff run signoff/sde_channel.toml --early $(BUILD)/sde_channel/3_place.def --out $(BUILD)/ci/sde_channel.early
+	signoff run signoff/sde_top.toml --early $(BUILD)/sde_top/3_6_place_repair_timing.def --out $(BUILD)/ci/sde_top.early
+
+ci: model-test bench mutants flow-ci early
 
 clean:
 	rm -rf $(BUILD)/ci
