@@ -12,8 +12,10 @@ TOP_ORFS_CALL = $(TOP_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Partition views: the channel's abstract and one timing view a corner, each written in its own
-# session from a copy of the channel's SDC without its driving cells.
-TOP_PARTITION_DB ?= $(lastword $(wildcard build/sde_channel/flow/results/asap7/sde_channel/base/2_floorplan.odb build/sde_channel/flow/results/asap7/sde_channel/base/3_place.odb))
+# session from a copy of the channel's SDC without its driving cells. The channel's latest
+# database is copied first, so that its own runs cannot change it while the views are written.
+TOP_PARTITION_RESULTS := build/sde_channel/flow/results/asap7/sde_channel/base
+TOP_PARTITION_DB ?= $(lastword $(wildcard $(addprefix $(TOP_PARTITION_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 TOP_CORNERS := slow typical fast
 
 .PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing
@@ -33,9 +35,13 @@ $(TOP_BUILD)/channel_views.sdc: flow/sdc/sde_channel_func.sdc
 	grep -v set_driving_cell $< > $@
 
 sde_top-views: $(TOP_BUILD)/channel_views.sdc
-	mkdir -p $(TOP_VIEWS)
+	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/partition_db
+	rm -f $(TOP_BUILD)/partition_db/*.odb
+	cp $(TOP_PARTITION_DB) $(TOP_BUILD)/partition_db/
+	echo "$(TOP_PARTITION_DB)" > $(TOP_VIEWS)/source.txt
 	for corner in $(TOP_CORNERS); do \
-		TOP_VIEW_CORNER=$$corner TOP_VIEW_DB=$(TOP_PARTITION_DB) TOP_VIEW_SDC=$(TOP_BUILD)/channel_views.sdc \
+		TOP_VIEW_CORNER=$$corner TOP_VIEW_DB=$(TOP_BUILD)/partition_db/$(notdir $(TOP_PARTITION_DB)) \
+		TOP_VIEW_SDC=$(TOP_BUILD)/channel_views.sdc \
 		TOP_VIEW_DIR=$(TOP_VIEWS) $(TOP_PNR_RUN) flow/sde_top/partition_views.tcl \
 			> $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done

@@ -101,6 +101,8 @@ def main():
         tcl.write(f"set floorplan_spine {{{' '.join(f'{v:.3f}' for v in spine)}}}\n")
         tcl.write(f"set floorplan_strip {{{' '.join(f'{v:.3f}' for v in strip)}}}\n")
         tcl.write(f"set floorplan_keepout {{{' '.join(f'{v:.3f}' for v in keepout)}}}\n")
+        tcl.write(f"set floorplan_scan_offset {mean_x(pins, ('scan_in', 'scan_out')):.3f}\n")
+        tcl.write(f"set floorplan_clock_offset {pins['clk_core'][0]:.3f}\n")
         tcl.write("set floorplan_partitions {\n")
         for name, x, y, orient in partitions:
             tcl.write(f"  {{{name} {x:.3f} {y:.3f} {orient}}}\n")

@@ -38,8 +38,7 @@ foreach row [$block getRows] {
 # PINS
 # Samples enter on the west edge and bitstreams leave on the east edge, both across the span of
 # the spine, on M4 and M6. The register port, trigger and fabric clock enter on the north edge
-# above the east strip, the core clock and reset on the south edge beside the keep-out, and the
-# test ports on the south edge west of them.
+# above the east strip, the core clock and reset on the south edge beside the keep-out.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -52,17 +51,41 @@ set sample_ports [port_names {smp_data[*] smp_valid[*] smp_sos[*] smp_ready[*]}]
 set bitstream_ports [port_names {bs_data[*] bs_valid[*]}]
 set north_ports [port_names {ahb_* trig_in clk_fabric rst_fabric_n}]
 set clock_ports [port_names {clk_core rst_core_n}]
-set test_ports [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
-
-set test_x0 [expr {$strip_x0 - 80}]
-set test_x1 [expr {$pll_x0 - 12}]
-set clock_x0 [expr {$pll_x0 - 10}]
-set clock_x1 [expr {$pll_x0 - 2}]
 
 set_io_pin_constraint -pin_names $sample_ports -region left:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $bitstream_ports -region right:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $north_ports -region top:$strip_x0-[expr {$strip_x1 - 2}]
-set_io_pin_constraint -pin_names $clock_ports -region bottom:$clock_x0-$clock_x1
-set_io_pin_constraint -pin_names $test_ports -region bottom:$test_x0-$test_x1
+set_io_pin_constraint -pin_names $clock_ports -region bottom:[expr {$pll_x0 - 10}]-[expr {$pll_x0 - 2}]
+
+# SCAN PINS
+# The chains of a column's two channels leave the south edge right below the partitions' scan
+# pins, so each chain end is one straight M7 run over the south partition and, for the north one,
+# across the spine (about 150 and 215 um). That keeps every scan port within one core cycle in
+# functional mode. The scan controls and the top's own chains sit between the last column and the
+# core clock pins.
+set scan_half_width 15.0
+foreach slot [lrange $floorplan_partitions 0 3] {
+    lassign $slot name x y orient
+    set north [string range $name 4 end]
+    set south [expr {$north + 4}]
+    set chains {}
+    foreach channel [list $north $south] {
+        for {set k 0} {$k < 8} {incr k} {
+            set chain [expr {8 * $channel + $k}]
+            lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+    }
+    set centre [expr {$x + $floorplan_scan_offset}]
+    set_io_pin_constraint -pin_names [port_names $chains] \
+        -region bottom:[expr {$centre - $scan_half_width}]-[expr {$centre + $scan_half_width}]
+}
+lassign [lindex $floorplan_partitions 3] name last_x
+set test_x0 [expr {$last_x + $floorplan_scan_offset + $scan_half_width + 4}]
+set test_ports [port_names {scan_en test_mode}]
+for {set chain 64} {$chain < 72} {incr chain} {
+    lappend test_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set test_ports [port_names $test_ports]
+set_io_pin_constraint -pin_names $test_ports -region bottom:$test_x0-[expr {$pll_x0 - 12}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
