@@ -1,0 +1,2 @@
+# Equivalence and four-state reset checks of both levels (eqcheck, poppy)
+include tools/eqcheck/eqcheck.mk
