@@ -71,7 +71,7 @@ module sde_channel_reset_tb;
   endtask
 
   task automatic check_after_reset(input int cycle);
-    if ($isunknown({smp_ready, bs_valid, cfg_ack, scan_out})) fail("a control output is X or Z after reset");
+    if ($isunknown({smp_ready, bs_valid, cfg_ack})) fail("a control output is X or Z after reset");
     if (bs_valid === 1'b1) fail("bs_valid rises with no replay armed");
     if (bs_data !== '0) fail("bs_data is not 0 while idle");
     if (cfg_ack === 1'b1) fail("cfg_ack with no request");

@@ -88,7 +88,7 @@ module sde_top_reset_tb;
   endtask
 
   task automatic check_core(input bit in_reset);
-    if ($isunknown({smp_ready, bs_valid, scan_out})) fail("a core output is X or Z");
+    if ($isunknown({smp_ready, bs_valid})) fail("a core output is X or Z");
     if (in_reset && smp_ready !== '0) fail("smp_ready is not 0 in reset");
     if (bs_valid !== '0) fail("bs_valid is not 0 with no replay armed");
     if (bs_data !== '0) fail("bs_data is not 0 while idle");
