@@ -101,7 +101,7 @@ module sde_channel_reset_tb;
     end
 
     if (errors == 0) begin
-      $display("RESET PASS sde_channel: %0d reset cycles, %0d cycles after, no output X or Z", RESET_CYCLES, AFTER_CYCLES);
+      $display("RESET PASS sde_channel: %0d reset cycles, %0d cycles after, no control output X or Z", RESET_CYCLES, AFTER_CYCLES);
     end else begin
       $display("RESET FAIL sde_channel: %0d errors", errors);
     end

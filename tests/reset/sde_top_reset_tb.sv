@@ -144,7 +144,7 @@ module sde_top_reset_tb;
     if (ready_cycle < 0) fail("smp_ready has not risen on every lane");
     $display("smp_ready on every lane %0d cycles after the core reset ends", ready_cycle);
     if (errors == 0) begin
-      $display("RESET PASS sde_top: core %0d and fabric %0d reset cycles, no output X or Z", CORE_RESET_CYCLES,
+      $display("RESET PASS sde_top: core %0d and fabric %0d reset cycles, no control output X or Z", CORE_RESET_CYCLES,
                FABRIC_RESET_CYCLES);
     end else begin
       $display("RESET FAIL sde_top: %0d errors", errors);
