@@ -7,8 +7,10 @@ PYTHON ?= python3
 -include tools/flow.mk
 -include flow/sde_channel.mk
 -include flow/sde_top.mk
+-include tools/checks.mk
+-include tools/netlist.mk
 
-.PHONY: help ci model-test bench mutants flow-ci early signoff clean
+.PHONY: help ci model-test bench mutants flow-ci early checks-ci signoff clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -45,7 +47,14 @@ early:
 	signoff run signoff/sde_channel.toml --early $(BUILD)/sde_channel/3_place.def --out $(BUILD)/ci/sde_channel.early
 	signoff run signoff/sde_top.toml --early $(BUILD)/sde_top/3_6_place_repair_timing.def --out $(BUILD)/ci/sde_top.early
 
-ci: model-test bench mutants flow-ci early
+# EQUIVALENCE AND FOUR-STATE RESET CHECKS ON THE LAST NETLISTS OF THE FLOW
+checks-ci:
+	$(MAKE) last-netlists
+	$(MAKE) eqcheck-channel EQCHECK_CHANNEL_NETLIST=$(BUILD)/sde_channel/last.v
+	$(MAKE) eqcheck-top EQCHECK_TOP_NETLIST=$(BUILD)/sde_top/last.v
+	$(MAKE) reset-sim-channel reset-sim-top
+
+ci: model-test bench mutants flow-ci early checks-ci
 
 clean:
 	rm -rf $(BUILD)/ci
