@@ -18,7 +18,8 @@ TOP_PARTITION_RESULTS := build/sde_channel/flow/results/asap7/sde_channel/base
 TOP_PARTITION_DB ?= $(lastword $(wildcard $(addprefix $(TOP_PARTITION_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 TOP_CORNERS := slow typical fast
 
-.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing
+.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing \
+	sde_top-cts sde_top-route sde_top-final
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
@@ -93,14 +94,32 @@ sde_top-hops:
 
 # PLACED TIMING
 # Setup at the slow corner and hold at the fast one (and typical), on the partitions' timing views, ideal clocks.
-TOP_PLACED_DB := $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_PLACED_DB ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb
 
 sde_top-timing:
 	for mode in func shift; do \
 		for corner in $(TOP_CORNERS); do \
 			TOP_TIMING_CORNER=$$corner TOP_TIMING_SDC=flow/sdc/sde_top_$$mode.sdc TOP_VIEWS=$(TOP_VIEWS) \
 			TOP_STAGE_DB=$(TOP_PLACED_DB) $(TOP_PNR_RUN) flow/sde_top/report_timing.tcl \
-				> $(TOP_BUILD)/timing_$${mode}_$$corner.txt 2>&1 || exit 1; \
+				> $(TOP_BUILD)/timing$(TOP_TIMING_TAG)_$${mode}_$$corner.txt 2>&1 || exit 1; \
 		done; \
 	done
-	@grep -H "^tns\|^worst slack" $(TOP_BUILD)/timing_*.txt
+	@grep -H "^tns\|^worst slack" $(TOP_BUILD)/timing$(TOP_TIMING_TAG)_*.txt
+
+# CLOCK TREE
+# The flow's tree stage starts from 3_place.odb, which it copies from before the placement repair,
+# so the repaired placement takes its place first.
+sde_top-cts:
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS_CALL) cts
+
+# ROUTING AND FINAL LAYOUT
+sde_top-route:
+	$(TOP_ORFS_CALL) route
+
+sde_top-final:
+	$(TOP_ORFS_CALL) finish
+	TOP_STAGE_DB=$(TOP_RESULTS)/6_final.odb TOP_STAGE_DEF=$(TOP_BUILD)/final.def \
+		$(TOP_PNR_RUN) flow/sde_top/write_def.tcl > $(TOP_BUILD)/final.def.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds

@@ -63,7 +63,7 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_in
 set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
-# scan chains, south edge
+# scan chains, south edge below each column
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set scan_budget [expr {ceil(0.40 * $core_period)}]
@@ -71,14 +71,6 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_in
 set_input_delay {*}$core_outside -min 0 $scan_in
 set_output_delay {*}$core_outside -max $scan_budget $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
-
-# With scan_en low no flop captures scan_in and the tester does not observe scan_out, so the
-# chain ends at the ports are given two core cycles. That covers the run between the south-east
-# pins and the far channels, and the hold check stays on the launching edge.
-set_multicycle_path -setup 2 -from $scan_in
-set_multicycle_path -hold 1 -from $scan_in
-set_multicycle_path -setup 2 -to $scan_out
-set_multicycle_path -hold 1 -to $scan_out
 
 # RESETS
 # Both reset pins assert asynchronously and are released through two-stage synchronizers, so

@@ -17,6 +17,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(TOP_VIEWS)/sde_channel.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/sde_channel_slow.lib
 
+# Setup is repaired at SS and hold at both SS and FF, each corner with the partition's view of
+# that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/sde_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/sde_channel_fast.lib
+
 # FLOORPLAN
 # Die, core and regions follow from the partition's abstract (floorplan.py).
 export TOP_FLOORPLAN_NUMBERS = $(TOP_BUILD)/floorplan_numbers.tcl
@@ -33,6 +39,7 @@ export MACRO_ROWS_HALO_Y = 5
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
@@ -50,6 +57,31 @@ export IO_PLACER_V = M5 M7
 # Station and unit registers are fenced along the spine and in the east strip before global
 # placement (stations.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/stations.tcl
+
+# SCAN PORTS
+# After the placement repair, each channel scan net gets one buffer beside its partition pin
+# (scan_ports.tcl).
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/scan_ports.tcl
+
+# CLOCK TREE
+# clock_trunk.tcl builds the trunk, the H-tree to the partition pins and one delay-matched tap a
+# column for the top's registers. The builder then makes trees only under those taps and on
+# clk_fabric, and clock_taps.tcl trims the taps, reads the constraints again and repairs timing.
+export PRE_CTS_TCL = $(TOP_ROOT)/flow/sde_top/clock_trunk.tcl
+export CTS_ARGS = -clk_nets {clk_core_tap_0 clk_core_tap_1 clk_core_tap_2 clk_core_tap_3 clk_core_tap_4 clk_fabric} \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -apply_ndr none \
+                  -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_ROOT)/flow/sde_top/clock_taps.tcl
+export TOP_CLOCK_REPORT = $(TOP_BUILD)/clock_report.txt
+export TOP_VIEWS
+
+# TIMING REPAIR
+# Hold is repaired with 15 ps in hand at both corners, for routed parasitics and the final views.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sde_top/layer_rc.tcl

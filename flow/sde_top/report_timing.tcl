@@ -9,7 +9,13 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $::env(TOP_VIEWS)/sde_channel_$corner.lib
 
 read_db $::env(TOP_STAGE_DB)
+
+# A database with a clock tree is timed with propagated clocks and the budgets behind the tree.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clk_core_trunk_*]] > 0}]
 read_sdc $::env(TOP_TIMING_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 

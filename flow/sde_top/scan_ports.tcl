@@ -1,0 +1,90 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN PORT NETS
+# The channels' scan pins face the spine and their ports lie on the south edge below the column,
+# so each net runs straight over the south partition on M7, where no cell can stand. Repair would
+# otherwise put its buffers in the nearest free rows, the east strip, and lead the net round the
+# partition. Each net therefore gets exactly one buffer, in the spine beside the partition pin, and
+# is kept from later repair.
+proc chain_buffers {iterm direction} {
+    set found {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set next NULL
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$other eq $iterm || ![string match {[BH][UB]*} [[$inst getMaster] getName]]} continue
+            set pin [[$other getMTerm] getName]
+            if {($direction eq "in" && $pin eq "Y") || ($direction eq "out" && $pin eq "A")} {
+                lappend found $inst
+                set iterm [$inst findITerm [expr {$direction eq "in" ? "A" : "Y"}]]
+                set next [$iterm getNet]
+            }
+        }
+        if {[llength [$net getBTerms]]} break
+        set net $next
+    }
+    return $found
+}
+
+set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set keep_nets {}
+set count 0
+set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sde_channel" ? $inst : [continue]} }]
+foreach inst $partitions {
+    set outward [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+        set direction [expr {[string match scan_in* $name] ? "in" : "out"}]
+        if {[$iterm getNet] eq "NULL"} continue
+
+        # remove the repair's buffers between the pin and the port
+        set buffers [chain_buffers $iterm $direction]
+        set port_net [$iterm getNet]
+        foreach buffer $buffers {
+            foreach pin [$buffer getITerms] {
+                set net [$pin getNet]
+                if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+                $pin disconnect
+                if {[llength [$net getBTerms]]} {
+                    set port_net $net
+                } elseif {[llength [$net getITerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $buffer
+        }
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [llength [$pin_net getBTerms]]} {
+            if {$pin_net ne "NULL"} {
+                $iterm disconnect
+            }
+            set pin_net [odb::dbNet_create $block "[$inst getName]_${name}_pin"]
+            $iterm connect $pin_net
+        }
+
+        # one buffer in the spine, 6 um off the pin
+        set buffer [odb::dbInst_create $block $master "[$inst getName]_${name}_buf"]
+        if {$direction eq "in"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $pin_net
+        } else {
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm Y] connect $port_net
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 + $outward * round(6.0 * $dbu) - [$master getHeight] / 2}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend keep_nets [$port_net getName] [$pin_net getName]
+        incr count
+    }
+}
+detailed_placement
+foreach name $keep_nets {
+    set_dont_touch [get_nets $name]
+}
+puts "scan port nets rebuilt: $count, each with one buffer at its partition pin"
