@@ -40,7 +40,9 @@
       "+test=playlist",
       "+test=trigger",
       "+test=reset +seed=1",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=saturation",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",
