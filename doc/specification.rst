@@ -21,12 +21,18 @@ Levels                   ``sde_channel`` (partition), ``sde_top`` (top)
 Clocks                   ``clk_core`` (909 ps, from the PLL), ``clk_fabric`` (2.5 ns, asynchronous)
 Modes                    ``func``, ``shift`` (both clocks at 10 ns)
 Resets                   ``rst_core_n``, ``rst_fabric_n``, active low, one per clock domain
-Sizing parameter         ``NUM_ENGINES`` of ``sde_channel``, 4 to 10, default 8, never overridden
+Sizing parameter         ``NUM_ENGINES`` of ``sde_channel``, 4 to 10, default 6, never overridden
 Channel instances        ``u_ch0`` to ``u_ch7``, channel c in column c mod 4 and row c / 4 (row 0 north)
 ======================== =========================================================================
 
-We keep ``NUM_ENGINES`` at 8. The first synthesis of ``sde_channel`` fits the outline below at that
-size, and eight engines are the smallest count that encodes at the replay rate.
+``NUM_ENGINES`` is 6. Trial synthesis of ``sde_channel`` at the slow corner gave 35,198 cells with
+six engines, 40,390 with seven and 45,041 with eight (the sizing record in runs/). Six engines come
+nearest the plan's 36,000 cells and keep the partition in the plan's outline of 150 x 140 um.
+
+The cost is encode rate. A channel encodes at most 2 x 6 = 12 bits per cycle and replays at 16, so
+it re-encodes its memory at three quarters of its replay rate. Software that rewrites words for a
+later replay must allow for this. The encode goal is a ratio against min(2 x ``NUM_ENGINES``, 16)
+(DR-2), so it holds at six engines as it did at eight.
 
 The channel partition
 ---------------------
@@ -42,8 +48,8 @@ Sample stream and scheduler
 A beat carries eight consecutive 16-bit samples in two's complement, sample 0 (the oldest) in bits
 15:0. Accepted beats are dealt round-robin to 2 x ``NUM_ENGINES`` slots, starting at slot 0 after a
 core reset. Slot s belongs to engine s mod ``NUM_ENGINES`` as its sub-slot s / ``NUM_ENGINES``.
-Each slot encodes its own segment, so the tone synthesizer interleaves up to 16 segments at the
-planned size.
+Each slot encodes its own segment, so the tone synthesizer interleaves up to 12 segments with six
+engines.
 
 A descriptor beat opens a segment in its slot, and the following length x 4 sample beats of that
 slot are its samples. Four beats (32 raw samples) make one 64-bit word, and the words go to
@@ -53,14 +59,18 @@ and counts a framing error if the slot's segment was unfinished (DR-5). A sample
 an idle slot is dropped and counted.
 
 Each slot holds one beat register and the last raw sample of its previous beat. An engine serves
-its two sub-slots on alternate cycles, so a slot drains one beat in 16 cycles. At eight engines
-the next beat for a slot arrives 16 cycles after the previous one, so the stream runs at one beat
-per cycle without a segment buffer. Because a slot drains on a fixed schedule once loaded,
-``smp_ready`` is computed ahead from that schedule (DR-1). It is raised only when the slot next in
-turn, and the one after it while the port's previous ready may still be taken, will have issued its
-last sample by the cycle in which a beat accepted now reaches it through the registered port. With
-fewer than eight engines the stream runs at 2 x ``NUM_ENGINES`` / 16 beats per cycle on average.
-Above eight engines the stream itself (16 bits per cycle) limits the rate.
+its two sub-slots on alternate cycles, so a slot drains one beat in 16 cycles. Because a slot
+drains on a fixed schedule once loaded, ``smp_ready`` is computed ahead from that schedule (DR-1).
+It is raised only when the slot next in turn, and the one after it while the port's previous ready
+may still be taken, will have issued its last sample by the cycle in which a beat accepted now
+reaches it through the registered port.
+
+The rule was made for eight engines, where the next beat for a slot arrives exactly 16 cycles after
+the previous one and the stream runs at one beat per cycle without a segment buffer. We keep it at
+six. Below eight engines the slots are the limit, and the stream runs at 2 x ``NUM_ENGINES`` / 16
+beats per cycle on average, 12 beats per 16 cycles with six engines. Above eight engines the stream
+itself (16 bits per cycle) limits the rate. The channel workload run measured 11.905 encoded bits
+per cycle against the ideal 12, a ratio of 0.992.
 
 Encoder arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -141,8 +151,9 @@ so consecutive words of a segment rotate over the banks. The crossbar has a requ
 engine, an arbitration register per bank and a bank-input register at each bank. Each bank has a
 round-robin arbiter over the engines' head requests. A replay read to a bank always takes that
 bank's cycle, and a granted write then waits in the arbitration register. Read data returns a fixed
-three cycles after the read request. At eight engines the sustained load is one write and one read
-per four cycles against eight bank accesses per cycle, so conflicts only delay writes.
+three cycles after the read request. With six engines the sustained load is three writes per 16
+cycles and one read per four cycles, against eight bank accesses per cycle, so conflicts only delay
+writes.
 
 Playlist, replay reader and gearbox
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,7 +204,9 @@ interrupt ``ahb_irq`` is a level built in the core domain and synchronized into 
 
 The core side keeps the IRQ_STATUS channel bits by reading every channel's FLAGS register in turn
 whenever the channel bus is free. This needs no extra partition port. Accesses from the register
-port go ahead of the poll.
+port go ahead of the poll. The channel bits therefore lag the channels' FLAGS by up to one round of
+the poll, and longer under register traffic. We accept this because the interrupt only has to
+prompt software to read the channel, and the interface specification, Interrupt, gives the bound.
 
 Sample stations take the channel's own reset from the reset stations, so the west port accepts no
 beat before the reset has left the stations of its channel. Channels in columns 2 and 3 get one
@@ -235,43 +248,53 @@ and the partition registers it once at its port and once more for each unit. In 
 synchronizers are bypassed and each reset follows its pin. The minimum lengths and the outcome of
 each reset alone are in the interface specification, Resets at the top.
 
+The AHB-Lite slave sits behind the fabric reset's synchronizer, so it takes no transfer until three
+edges of ``clk_fabric`` after ``rst_fabric_n`` rises. Until then it holds ``ahb_hreadyout`` high,
+as AHB-Lite requires of a slave in reset, so a master that starts a transfer too early sees it
+complete with OKAY although it had no effect. This is a known weakness. The interface
+specification, Resets at the top, gives the cycles that software must leave free.
+
 Floorplan
 ---------
 
 Partition size
 ~~~~~~~~~~~~~~
 
-The first synthesis of ``sde_channel`` at 909 ps gave 47,826 cells, 11,503 of them registers, and
-7,109 um2 of standard cells without the macros. That is 33% more cells than the plan's estimate of
-36,000, so we set the outline again from it as DR-7 requires.
+We size the partition from the six-engine netlist, with cell areas taken from the LEF as the
+layout sees them. The outline script (``flow/sde_channel/outline.py``) does the same sum on any
+netlist.
 
 ========================================== ============ ==========================================
 Item                                       Area (um2)   Basis
 ========================================== ============ ==========================================
-Standard cells after synthesis             7,109        first synthesis of ``sde_channel``
-Scan flops in place of plain flops         839          11,503 x 0.0729 um2 (SDFHx1 against DFFHQNx1)
-Placement, clock tree and repair           640 to 1,910 8 to 24% of the above
-Placed standard cells                      8,580 to     estimate
-                                           9,860
+Standard cells after synthesis             5,321        six-engine netlist, LEF sizes
+Scan flops in place of plain flops         660          9,059 x 0.0729 um2 (SDFH against DFFHQN of
+                                                        the same drive)
+Placement, clock tree and repair           478 to 1,435 8 to 24% of the above
+Placed standard cells                      6,459 to     estimate, 6,938 at 16%
+                                           7,416
 Eight banks                                5,618        16.72 x 42 um each (LEF)
 Playlist                                   88           14.63 x 6 um (LEF)
 ========================================== ============ ==========================================
 
-At 62% utilization, counted as standard cells and macros over the core, the partition needs 23,000
-to 25,100 um2. We plan 160 x 150 um (24,000 um2). That gives 59.5 to 64.8% over the range of
-layout growth, and 62.2% at its middle (16%). The plan's 150 x 140 um would have reached 68 to 74%.
-The placed utilization of the first layout confirms or corrects this before RTL freeze.
+At 62% utilization, counted as standard cells and macros over the core, the partition needs 19,620
+to 21,170 um2 of core over the range of layout growth, and 20,390 um2 at its middle (16%). Rounded
+to rows and sites with a 1.08 um margin, that is the plan's 150 x 140 um, with a core of 147.84 x
+137.84 um (20,378 um2). The estimate then gives 59.7 to 64.4% over the range of growth and 62.0% at
+its middle. The placed utilization is recorded with the layout runs and held by the floorplan
+check in CI.
 
 Inside the partition the eight banks form four mirrored pairs whose pin edges face a shared 8 um
-channel, in a 2 x 2 block of pairs (83 x 84 um of macros without halos) against the north edge, because the fakeram
-pins all lie on one edge on M4 and the banks block only M1 to M4. The crossbar reaches them through
-the channels and on M5 and M6 over the banks. The engines sit in a band between the banks and the
-pin edge, the scheduler in the south-west by the sample pins, and the playlist, replay reader and
-gearbox in the south-east by the bitstream pins.
+channel, in a 2 x 2 block of pairs (about 83 x 84 um of macros without halos) against the north
+edge, because the fakeram pins all lie on one edge on M4 and the banks block only M1 to M4. The
+crossbar reaches them through the channels and on M5 and M6 over the banks. The engines sit in a
+band between the banks and the pin edge, the scheduler in the south-west by the sample pins, and
+the playlist, replay reader and gearbox in the south-east by the bitstream pins.
 
 The abstract has all 244 signal pins on its south edge on M5: sample pins on the west half,
 bitstream pins on the east half, ``cfg_``, ``trig``, reset and scan in between, and ``clk_core`` at
-the centre. At four M5 tracks (0.192 um) per pin they take 47 um of the 160 um edge.
+the centre. The pins stand four M5 tracks (0.192 um) apart and the bitstream pins eight, so they
+take about 50 um of the 150 um edge.
 
 Die
 ~~~
@@ -279,23 +302,24 @@ Die
 With partitions of W x H, channels of 10 um between columns and a 5 um margin, the die is
 5 + 4 W + 30 + E wide and 2 H + 75 high (two rows, a 65 um spine and two margins). The 2:1 outline
 then fixes the east strip at E = 4 (H - W) + 115 um. The strip must keep 75 um for the 60 um PLL
-keep-out and the clock trunk beside it, so W may exceed H by 10 um at most. W = 160 and H = 150
-give E = 75 um and a die of 750 x 375 um.
+keep-out and the clock trunk beside it, so W may exceed H by 10 um at most. W = 150 and H = 140
+give E = 75 um and a die of 710 x 355 um.
 
 =================================== ====================== ==================================
 Region                              x (um)                 y (um)
 =================================== ====================== ==================================
-Partitions, column c (0 to 3)       5 + 170 c to 165 + 170 c
-Row 0 (north, R0), u_ch0 to u_ch3                          220 to 370
-Row 1 (south, MX), u_ch4 to u_ch7                          5 to 155
-Spine                               5 to 675               155 to 220
-East strip                          675 to 750             0 to 375
-PLL keep-out (blockage M1 to M9)    690 to 750             0 to 45
-Die                                 0 to 750               0 to 375
+Partitions, column c (0 to 3)       5 + 160 c to 155 + 160 c
+Row 0 (north, R0), u_ch0 to u_ch3                          210 to 350
+Row 1 (south, MX), u_ch4 to u_ch7                          5 to 145
+Spine                               5 to 635               145 to 210
+East strip                          635 to 710             0 to 355
+PLL keep-out (blockage M1 to M9)    650 to 710             0 to 45
+Die                                 0 to 710               0 to 355
 =================================== ====================== ==================================
 
 Both rows face the spine with the same pin order, the north row placed R0 and the south row
-mirrored about the x axis.
+mirrored about the x axis. The top floorplan script derives these regions from the partition
+abstract and snaps them to the site grid and the rows.
 
 Spine and west pins
 ~~~~~~~~~~~~~~~~~~~
@@ -322,17 +346,21 @@ spine height. At half of them usable, about 18 tracks per um, the west end needs
 The 1,048 west pins lie within the spine's span on M4 and M6 at two tracks per pin. The span holds
 677 pins on M4 and 507 on M6, 1,184 in all, which leaves 11% of them spare.
 
+The top floorplan script sets the station positions from the abstract's pin positions, evenly along
+each bus. Its longest planned hop is 265 um, on the sample buses of ``u_ch3`` and ``u_ch7`` with
+their extra station, against the 300 um that the trigger latency plan allows.
+
 Clocking
 --------
 
-``clk_core`` enters at the south edge next to the PLL keep-out, at about x = 680 um. A designed
-trunk runs north to the spine's centre line (187.5 um) and west along it to the centre of an H-tree
-at x = 340 um (340 um). The H-tree has two levels (170 and 85 um) with its four leaves above the
-column centres, and each leaf drops 32.5 um to the ``clk_core`` pins of the partitions above and
-below it. All eight pins see one wire length of 815 um.
+``clk_core`` enters at the south edge next to the PLL keep-out, at about x = 644 um. A designed
+trunk runs north to the spine's centre line (y = 177.5 um) and west along it for 324 um to the
+centre of an H-tree at x = 320 um. The H-tree has two levels (160 and 80 um) with its four leaves
+above the column centres, and each leaf drops 32.5 um to the ``clk_core`` pins of the partitions
+above and below it. All eight pins see one wire length of about 775 um.
 
 Inside each partition one tree balances the flops and the nine macro clock pins from the pin at the
-centre of the south edge, over at most about 230 um. Every top flop on ``clk_core``, the port
+centre of the south edge, over at most about 215 um. Every top flop on ``clk_core``, the port
 registers and stations included, is tapped from the trunk and H-tree with its delay matched to the
 partition port registers, which is the top's latency to the partition pin plus the partition's own
 latency to its port registers as the abstract states. Hold between the stations and the port
@@ -345,8 +373,8 @@ Clock wires use double width and spacing, on M6 and M7 in the top and on M5 and 
 ============================================== ============ ======================================
 Clock figure                                   Budget       Derivation
 ============================================== ============ ======================================
-Root to each partition pin                     330 ps       815 um at about 40 ps per 100 um
-                                                            gives 326 ps
+Root to each partition pin                     330 ps       775 um at about 40 ps per 100 um
+                                                            gives 310 ps
 Partition pin to its flops and macro pins      250 ps       DR-9
 Root to any flop or macro clock pin            580 ps       against the limit of 650 ps (70 ps
                                                             margin)
@@ -354,10 +382,10 @@ Skew within a partition                        60 ps        limit
 Skew across the hierarchy                      120 ps       limit
 ============================================== ============ ======================================
 
-The larger outline lengthens the trunk from the plan's 770 um to 815 um, which leaves only 4 ps of
-the top's share unused by the wire estimate. We keep the split of DR-9 and check the trunk first in
-the flat insertion report after the first top clock tree. If it exceeds its share, the partition's
-share is the one to shrink, since the sum keeps a 70 ps margin.
+The wire estimate leaves 20 ps of the top's share, and the sum keeps 70 ps against the limit. We
+keep the split of DR-9. The flat insertion and skew report after the first clock trees of both
+levels checks it (planned). If the top exceeds its share, the partition's share is the one to
+shrink, since the sum has the margin.
 
 ``clk_fabric`` has its own small tree at the north end of the east strip. In shift mode both clocks
 run at 10 ns, ``test_mode`` opens every clock gate and bypasses the reset synchronizers, and no scan
@@ -371,19 +399,26 @@ straps for the mesh, fed from a bump array on M9, and M7 straps only where they 
 partition straps. The static drop limit of 3% per rail is shared out as 1% inside a partition and
 2% in the top grid, 7 mV and 14 mV of the 0.7 V supply, because the two drops add.
 
-We scale the plan's logic power (35 mW per partition at 36,000 cells) by the synthesized cell count
-to 46.5 mW, and add 28.8 mW of macros (3.5 mW per bank, 0.8 mW for the playlist, both estimates).
-That is 75.3 mW over 0.024 mm2, 3.1 W/mm2, or 4.5 A/mm2 at 0.7 V. The die average is lower, so the
-bump pitch is derived from the partition's density (DR-11).
+We scale the plan's logic power (35 mW per partition at 36,000 cells) by the six-engine cell count
+(35,198) to 34.2 mW, and add 28.8 mW of macros (3.5 mW per bank, 0.8 mW for the playlist, both
+estimates). That is 63.0 mW over 0.021 mm2, 3.0 W/mm2, or 4.3 A/mm2 at 0.7 V. The die carries
+eight partitions and about 18 mW of top logic (19,000 cells on the same scale), 0.52 W over
+0.252 mm2 or 2.1 W/mm2. The die average is lower, so the bump pitch is derived from the partition's
+density (DR-11).
 
 We estimate the mesh as one sheet fed at a square array of bumps of pitch p, each bump a feed area
 of 10 x 10 um of M9. With straps over 40% of M8 and of M9 for each net, the sheet resistance is
 about 0.87 ohm per square (0.34 and 0.36 ohm per square drawn, from the kit's extraction rules).
 For a feed area of a tenth of the pitch, a finite-difference solution of one bump cell gives a
 worst drop of 0.29 J R p^2 at the centre between four bumps. Of the top's 14 mV we give 10 mV to the
-mesh and 4 mV to the M7 joints and vias, which gives p at most 94 um. We plan a 90 um pitch for each
-of VDD and VSS, the two arrays offset by half a pitch, for an estimated mesh drop of 9.2 mV. The
-static drop at both levels, measured by sign-off on the final layouts, confirms this.
+mesh and 4 mV to the M7 joints and vias, which gives p at most 96 um. We plan a 90 um pitch for each
+of VDD and VSS, the two arrays offset by half a pitch, for an estimated mesh drop of 8.8 mV. The
+static drop at both levels, measured by sign-off on the final layouts, confirms this (planned).
+
+Note that the pitch rests on the strap coverage. The top's grid script draws 1.6 um straps every
+21.6 um for each net at the time of writing, about 7% of M8 and of M9. That gives about 4.7 ohm per
+square, and the same bound then needs a bump pitch of about 41 um. The straps must widen to the
+planned coverage before the bump array is fixed at 90 um.
 
 Budgets and checks
 ------------------
@@ -391,22 +426,23 @@ Budgets and checks
 ==================================== ============================ ===================================
 Figure                               Planned                      Limit or goal
 ==================================== ============================ ===================================
-Cells, partition                     47,826 (first synthesis)     locked ceiling 72,000
-Cells, top own                       18,552 (first synthesis)     locked ceiling 60,000
-Encode rate at the channel           min(2 x NUM_ENGINES, 16)     ``encode_rate_ratio`` at least
-                                     bits per cycle               0.975 (DR-2)
+Cells, partition                     35,198 (trial synthesis,     locked ceiling 72,000
+                                     six engines)
+Cells, top own                       19,000 (18,595 synthesized)  locked ceiling 60,000
+Encode rate at the channel           min(2 x 6, 16) = 12 bits     ``encode_rate_ratio`` at least
+                                     per cycle                    0.975 (DR-2)
 Replay rate                          16 bits per cycle            ``bench_stream_bits_per_cycle``
                                                                   at least 16
 Trigger to first bit                 9 cycles on every channel    at most 16, spread 0
 Insertion delay                      580 ps                       650 ps
-Partition utilization                62.2% (estimate)             62%
+Partition utilization                62.0% (estimate)             62%
 Static drop                          1% partition, 2% top         3% per rail
 SLVT share, hold buffers                                          at most 28% of cells, under 7% of
                                                                   cell area
 ==================================== ============================ ===================================
 
 The encode rate counts the bits of all segments over the cycles from the first beat accepted to the
-last word written, on a workload of 32-word segments. The benches print the figures
+last word written, on the workload of 72 segments of 32 words in ``tests/cases``. The benches print the figures
 ``stream_bits_per_cycle``, ``encode_bits_per_cycle``, ``encode_ideal_bits_per_cycle`` (from the
 ENGINES register), and at the top ``trigger_latency_cycles`` (the largest over the channels) and
 ``trigger_latency_spread_cycles``. The Timbales-SDE verification plan lists the runs.
