@@ -63,8 +63,9 @@ Encoder arithmetic.
 * A sample beat dealt to a slot with no open segment is dropped, DROPPED_BEATS counts one and
   FLAGS.DROPPED_BEAT is set.
 
-At ENGINES = 8 the partition takes one beat per cycle for as long as beats are offered. With E
-engines below 8 it takes 2 E beats per 16 cycles on average.
+With E = ENGINES below 8 the partition takes 2 E beats per 16 cycles on average for as long as
+beats are offered, which is 12 beats per 16 cycles at the design's six engines. At 8 engines or
+more it takes one beat per cycle.
 
 Bitstream and trigger
 ~~~~~~~~~~~~~~~~~~~~~
@@ -299,11 +300,18 @@ Interrupt
 ~~~~~~~~~
 
 ``ahb_irq`` is 1 while IRQ_STATUS and IRQ_ENABLE share a set bit. SEQ_LATE and SEQ_OVERFLOW are
-sticky, and a bit whose event falls in the cycle of its clearing write stays set. The core side
-reads every channel's FLAGS in turn whenever the channel bus is free, so IRQ_STATUS bit 8 + c
-shows channel c's FLAGS within 200 cycles of ``clk_core``, and ``ahb_irq`` follows within one more
-cycle of ``clk_core`` and three of ``clk_fabric``. Clearing FLAGS at the channel clears the bit
-within the same time.
+sticky, and a bit whose event falls in the cycle of its clearing write stays set.
+
+The channel bits lag the channels. The core side reads every channel's FLAGS in turn whenever the
+channel bus is free, and IRQ_STATUS bit 8 + c is the result of the last read of channel c.
+
+* While the register port carries no channel access, bit 8 + c shows channel c's FLAGS within 200
+  cycles of ``clk_core``, and ``ahb_irq`` follows within one more cycle of ``clk_core`` and three
+  of ``clk_fabric``. Clearing FLAGS at the channel clears the bit within the same time.
+* A register access goes ahead of the poll, and each poll read waits for at most one register
+  access, so under register traffic the lag grows by up to eight accesses.
+* A read of IRQ_STATUS can therefore show a channel bit that is already clear at the channel, or
+  miss one that was set moments before. Software reads the channel's FLAGS for the current value.
 
 Collisions at the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -346,9 +354,15 @@ A core reset alone:
 
 A fabric reset alone:
 
-* The port is idle with ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0, and accepts
-  no transfer until the fabric logic leaves reset. A transfer presented before then has no effect,
-  and its data phase ends at once with OKAY and zero data. ``ahb_irq`` is 0.
+* From the second edge of ``clk_fabric`` after ``rst_fabric_n`` falls, the port is idle with
+  ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0, and ``ahb_irq`` is 0.
+* A transfer whose address phase is sampled at or before the edge at which the fabric logic leaves
+  reset is not taken. That is every transfer during the reset and those sampled at the first three
+  rising edges of ``clk_fabric`` after ``rst_fabric_n`` rises (four when the rise falls within the
+  first synchronizer stage's setup and hold window). Such a transfer has no effect, and its data
+  phase ends at once with OKAY and zero read data, so the master cannot tell it from a completed
+  transfer. This is a known weakness. The first transfer taken is the one sampled at the fourth edge
+  (the fifth), and software must keep the port idle until then.
 * Replay, encoding, the timebase and the sequencer go on.
 * An access in flight is performed at most once, and its response is lost. The first access
   after the reset waits until the core side has finished it.
