@@ -303,7 +303,8 @@ Interrupt
 sticky, and a bit whose event falls in the cycle of its clearing write stays set.
 
 The channel bits lag the channels. The core side reads every channel's FLAGS in turn whenever the
-channel bus is free, and IRQ_STATUS bit 8 + c is the result of the last read of channel c.
+channel bus is free, and IRQ_STATUS bit 8 + c says whether the last read of channel c found a
+nonzero FLAGS.
 
 * While the register port carries no channel access, bit 8 + c shows channel c's FLAGS within 200
   cycles of ``clk_core``, and ``ahb_irq`` follows within one more cycle of ``clk_core`` and three
@@ -311,7 +312,8 @@ channel bus is free, and IRQ_STATUS bit 8 + c is the result of the last read of 
 * A register access goes ahead of the poll, and each poll read waits for at most one register
   access, so under register traffic the lag grows by up to eight accesses.
 * A read of IRQ_STATUS can therefore show a channel bit that is already clear at the channel, or
-  miss one that was set moments before. Software reads the channel's FLAGS for the current value.
+  miss a flag set since the channel's last poll. Software reads the channel's FLAGS for the current
+  value.
 
 Collisions at the top
 ~~~~~~~~~~~~~~~~~~~~~
