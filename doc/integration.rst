@@ -12,8 +12,9 @@ Partition abstract
 ================================ ==================================================================
 Item                             Value
 ================================ ==================================================================
-Size                             160 x 150 um
-Signal pins                      244, all on the south edge, on M5, four tracks (0.192 um) apart
+Size                             150 x 140 um
+Signal pins                      244, all on the south edge, on M5, four tracks (0.192 um) apart,
+                                 the bitstream pins eight
 Pin order (west to east)         sample pins, then ``cfg_``, ``trig``, reset and scan, then
                                  bitstream pins, with ``clk_core`` at the centre of the edge
 Routing layers                   M1 to M6, all obstructed over the block
@@ -53,17 +54,17 @@ the spine with its pin edge and one pin order. The floorplan snaps these origins
 ========== ======= ====== =========== ==================
 Instance   Column  Row    Orientation Origin (um)
 ========== ======= ====== =========== ==================
-``u_ch0``  0       north  R0          5, 220
-``u_ch1``  1       north  R0          175, 220
-``u_ch2``  2       north  R0          345, 220
-``u_ch3``  3       north  R0          515, 220
+``u_ch0``  0       north  R0          5, 210
+``u_ch1``  1       north  R0          165, 210
+``u_ch2``  2       north  R0          325, 210
+``u_ch3``  3       north  R0          485, 210
 ``u_ch4``  0       south  MX          5, 5
-``u_ch5``  1       south  MX          175, 5
-``u_ch6``  2       south  MX          345, 5
-``u_ch7``  3       south  MX          515, 5
+``u_ch5``  1       south  MX          165, 5
+``u_ch6``  2       south  MX          325, 5
+``u_ch7``  3       south  MX          485, 5
 ========== ======= ====== =========== ==================
 
-The die is 750 x 375 um with the PLL keep-out of 60 x 45 um in its south-east corner, blocked for
+The die is 710 x 355 um with the PLL keep-out of 60 x 45 um in its south-east corner, blocked for
 placement and routing on M1 to M9. Channels between partitions are 10 um wide. The top routes
 signals up to M7 and keeps M8 and M9 for power.
 
@@ -86,8 +87,9 @@ Each partition has eight scan chains, stitched by location after placement, with
 clocks at 10 ns with ``scan_en`` high. ``test_mode`` opens every clock gate and drives each reset
 from its pin, so the reset synchronizers do not stand in the way of capture.
 
-From the first synthesis we estimate about 1,440 flops per partition chain and about 740 per top
-chain, so loading the longest chain takes about 14.4 us of shift.
+The six-engine partition has 9,059 scan flops, so its chains hold 1,132 or 1,133 flops each, as the
+floorplan check counts them after stitching. The top's own 5,921 flops come to about 740 per top
+chain. Loading the longest chain therefore takes about 11.3 us of shift.
 
 Hand-off views
 --------------
@@ -108,6 +110,6 @@ Flat timing                      setup at the slow corner and hold at the slow a
                                  with extracted parasitics of both levels
 ================================ ==================================================================
 
-The Makefile builds every view from a clean checkout. At the time of writing both levels have
-been synthesized once, and no layout has been signed off, so the clock, drop and timing figures
-above are budgets and estimates until the runs record measured ones.
+The Makefile builds every view from a clean checkout. At the time of writing both levels are
+synthesized and placed on their floorplans, and no layout has been signed off, so the clock, drop
+and timing figures above are budgets and estimates until the runs record measured ones.
