@@ -24,8 +24,10 @@ Design review of the architecture plan
        sample, so 16 beats take 18 cycles (14.2 bits per cycle against 16).
      - high
      - Ready is computed ahead on the slot's fixed drain schedule (specification, Sample stream and
-       scheduler).
-     - Channel and top workload runs, ``encode_rate_ratio`` at least 0.975.
+       scheduler). The rule stays at the six engines of the design, where the stream runs at 12
+       beats per 16 cycles.
+     - Channel and top workload runs, ``encode_rate_ratio`` at least 0.975. The channel workload
+       run gives 0.992.
    * - DR-2
      - At 10 engines the stream gives each engine 1.6 bits per cycle against a per-engine goal of
        1.95.
@@ -37,7 +39,8 @@ Design review of the architecture plan
        see no edge and keep unknown pointers and enables.
      - high
      - The gate enable also holds during reset.
-     - Four-state reset simulation (planned), channel reset run from a random start state.
+     - Four-state reset simulation of both levels in CI, channel reset run from a random start
+       state.
    * - DR-4
      - A trigger a few cycles after the ARM write found the channel armed with an empty FIFO, so its
        first bits came late or were garbage.
@@ -63,10 +66,12 @@ Design review of the architecture plan
      - The named flops and adders came to about 5,700 um2 before layout growth against 5,500 planned,
        putting a 140 x 130 um partition at 65 to 71%.
      - high
-     - Plan 7,300 um2 of placed cells in 150 x 140 um. The first synthesis then gave 7,109 um2
-       before scan and layout growth, so the outline was set again to 160 x 150 um and the die to
-       750 x 375 um (specification, Partition size).
-     - First synthesis of ``sde_channel``, placed utilization of the first layout (planned).
+     - Plan 7,300 um2 of placed cells in 150 x 140 um. The first synthesis at eight engines came
+       out larger and needed 160 x 150 um. Trial synthesis then set six engines, whose netlist fits
+       150 x 140 um at 62.0% with 16% layout growth, and the die is 710 x 355 um (specification,
+       Partition size).
+     - The sizing record in runs/, the outline script on the synthesized netlist, and the floorplan
+       check of the placed partition in CI.
    * - DR-8
      - The plan put partition clock wires on M7, above the partition's top layer M6.
      - medium
@@ -76,8 +81,8 @@ Design review of the architecture plan
      - About 320 ps of trunk plus a partition tree of about 300 ps left 10 to 30 ps against the
        650 ps insertion limit.
      - medium
-     - LVT clock buffers, at most 330 ps to each partition pin and 250 ps inside. The larger outline
-       leaves 4 ps of the top's share (specification, Clocking).
+     - LVT clock buffers, at most 330 ps to each partition pin and 250 ps inside. The wire estimate
+       of about 775 um leaves 20 ps of the top's share (specification, Clocking).
      - Flat insertion and skew script after the first clock tree at both levels (planned).
    * - DR-10
      - Counting the output register's clock latency against the east outputs' 50% budget gave -25
