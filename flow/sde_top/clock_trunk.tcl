@@ -134,22 +134,15 @@ set tree_estimate 160.0
 set pad_estimate 26.0
 set pad_count [expr {max(0, int(round(($::top_partition_latency(slow) - $tree_estimate) / $pad_estimate)))}]
 
-# Registers in the east strip are far from the last leaf, so they get a fifth tap, fed from the
-# trunk's stage nearest the strip.
+# Registers in the east strip are far from the last leaf's column, so they get a fifth tap, fed
+# from that leaf like the others but with its tap buffer in the strip. Fed from the trunk instead,
+# it needed a long delay chain, which tracks the corners worse than the other taps.
 lassign $floorplan_strip strip_x0
-set east_source [lindex $trunk_nets 0]
-foreach candidate $trunk_nets {
-    lassign $candidate net x y
-    lassign $east_source best_net best_x best_y
-    if {abs($x - $strip_x0) + abs($y - $spine_mid) < abs($best_x - $strip_x0) + abs($best_y - $spine_mid)} {
-        set east_source $candidate
-    }
-}
 set sources [list]
 for {set column 0} {$column < 4} {incr column} {
     lappend sources [list [lindex $leaf_nets $column] [lindex $columns $column] $spine_mid]
 }
-lappend sources $east_source
+lappend sources [list [lindex $leaf_nets 3] [expr {$strip_x0 + 12.0}] $spine_mid]
 
 set column_registers [dict create]
 set ::top_column_registers [dict create]

@@ -83,5 +83,11 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
+# GDS
+# The partition's own GDS is merged in once it exists; until then its cells are left empty. The
+# kit's RAMs have no layout, so the partition's RAM cells stay empty in either case.
+export ADDITIONAL_GDS = $(wildcard $(TOP_ROOT)/build/sde_channel/final.gds)
+export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),fakeram.*,fakeram.*|sde_channel)
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_ROOT)/flow/sde_top/layer_rc.tcl

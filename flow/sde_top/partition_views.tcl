@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 } elseif {$placed} {
     estimate_parasitics -placement
 }
