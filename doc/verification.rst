@@ -4,8 +4,8 @@ Verification plan
 We verify the design against the Timbales-SDE interface specification with two self-checking
 testbenches, one for the partition and one for the top, and against the reference model in
 ``model/sde_model``. Each bench drives only the ports, checks every output against its own model
-of the rules, and ends with BENCH PASS or BENCH FAIL. A run is one plusargs entry of a bench, and
-each level has six runs, all within the sign-off command's time budget.
+of the rules, and ends with BENCH PASS or BENCH FAIL. A run is one plusargs entry of a bench. The
+channel has eight runs and the top six, all within the sign-off command's time budget.
 
 Reference model and cases
 -------------------------
@@ -46,6 +46,11 @@ Bench               Run              Content
 ``sde_channel_tb``  random           the register map, then three epochs of random segments with
                                      stalls, framing faults, idle beats, replays and register
                                      traffic, and a final replay
+``sde_channel_tb``  saturation       full-scale square waves on every slot that saturate the loop
+                                     at both rails, every word replayed bit for bit
+``sde_channel_tb``  contention       bursts of one-word segments into bank 0 against prefetch and
+                                     replay reads of bank 0, so that every engine's write buffer
+                                     fills while its request waits, every word replayed
 ``sde_top_tb``      workload         the workload case on all eight channels, one trigger for a
                                      replay of the whole memory, a half replayed twice while the
                                      other half is encoded again, a list of eight entries, prints
@@ -66,9 +71,7 @@ Bench               Run              Content
 =================== ================ ==============================================================
 
 The top bench moves the phase of ``clk_fabric`` with its seed, so the crossings meet the core
-edges at different points in different runs. The channel bench also has saturation and contention
-runs that the sign-off configuration does not list, and they are used when the engine or the
-crossbar changes.
+edges at different points in different runs.
 
 Rules and the runs that cover them
 ----------------------------------
@@ -84,12 +87,14 @@ Encoded words equal the model, bit for bit                      channel workload
 Framing errors and dropped beats                                channel framing, random, top
                                                                 registers
 Descriptor clears the held sample and loop state                channel framing, model tests
-Saturation and OVERLOADS                                        channel framing
+Saturation and OVERLOADS                                        channel framing, saturation
 Replay order, repeats, wrap and list end after entry 63         channel playlist
 Arming of lists of one to three words, empty list               channel playlist, trigger
 Trigger while idle, prefetching, armed or playing               channel trigger, top arm_trigger
 ARM and STOP in one write, ARM while not idle, STOP             channel playlist, top sequencer
-Replay read against encode write on one bank                    channel random, top workload
+Replay read against encode write on one bank                    channel contention, random, top
+                                                                workload
+Writes of two engines to one bank, full write buffers           channel contention
 Replay read against encode write on one word                    channel playlist
 PL_DATA access against the reader's fetches                     channel playlist
 Channel registers, counters, FLAGS, PL_INDEX stepping           channel random (register part)
@@ -132,8 +137,8 @@ Our own checks cover what the sign-off command does not. The first four run in `
 Status
 ------
 
-Both benches are written with six runs each. The six channel runs pass under the sign-off
-command's bench step, and the channel workload run measured
+Both benches are written. The channel runs pass under the sign-off command, and the channel
+workload run measured
 11.905 encoded bits per cycle against the ideal 12 (ratio 0.992) and 16 replayed bits per cycle.
 The top bench does not pass every run yet, so none of its figures is recorded. The scan shift
 simulation, flat timing and the clock figures wait for routed layouts. The runs table records each
