@@ -49,7 +49,9 @@ Placements
 ----------
 
 The north row is placed R0 and the south row mirrored about the x axis, so each partition faces
-the spine with its pin edge and one pin order. The floorplan snaps these origins to the site grid.
+the spine with its pin edge and one pin order. The floorplan snaps these origins to the site grid,
+and the placement moves each by at most one M5 track so that the partition pins lie on the top's
+M5 tracks.
 
 ========== ======= ====== =========== ==================
 Instance   Column  Row    Orientation Origin (um)
