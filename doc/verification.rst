@@ -121,8 +121,8 @@ Our own checks cover what the sign-off command does not. The first four run in `
   show the last register of a chain, which has no reset. Each level runs a second time without its
   resets and must fail, which shows that the check can fail. CI runs it on the RTL, and it takes
   the flow's netlists when they are named.
-* Equivalence of each level's last netlist from the flow to its RTL, by the equivalence checker
-  (``make eqcheck-channel`` and ``make eqcheck-top``), with the channels as black boxes at the top.
+* Equivalence of each level's last netlist from the flow to its RTL, by the equivalence checker,
+  with the channels as black boxes at the top. The make targets are in ``tools/``.
 * The floorplan and scan check of the placed partition (``flow/sde_channel/check_floorplan.py``).
   It holds the layout to the outline, the utilization, the pin edge and layer, the macro positions
   and orientations and the routing layers, and requires every scan flop on one of the eight chains
