@@ -11,8 +11,36 @@ PYTHON ?= python3
 include tools/flow.mk
 
 .PHONY: sde_channel-synth sde_channel-floorplan sde_channel-place sde_channel-image sde_channel-check
-.PHONY: sde_channel-results sde_channel-floorplan-run sde_channel-place-run sde_channel-place-timing
+.PHONY: sde_channel-results sde_channel-stale sde_channel-floorplan-run sde_channel-place-run sde_channel-place-timing
 .PHONY: sde_channel-cts sde_channel-cts-run sde_channel-cts-timing sde_channel-clean
+.PHONY: sde_channel-route sde_channel-route-run sde_channel-final sde_channel-final-run
+.PHONY: sde_channel-views sde_channel-views-run sde_channel-final-timing
+
+# STAGE INPUTS
+# The flow follows its own results only, so a stage whose settings or hooks are newer than its first
+# result is cleared with every later stage, and the next run starts there.
+SDE_CHANNEL_FLOORPLAN_INPUTS = flow/sde_channel/config.mk flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
+  flow/sde_channel/macros.tcl flow/sde_channel/regions.tcl flow/sde_channel/pdn.tcl
+SDE_CHANNEL_PLACE_INPUTS = flow/sde_channel/scan_stitch.tcl flow/sde_channel/place_repair.tcl
+SDE_CHANNEL_CTS_INPUTS = flow/sde_channel/cts_setup.tcl flow/sde_channel/cts_ports.tcl flow/sde_channel/scan_restitch.tcl
+SDE_CHANNEL_ROUTE_INPUTS = flow/sde_channel/route_setup.tcl flow/sde_channel/route_finish.tcl
+
+sde_channel-stale: sde_channel-results
+	@restart() { \
+	  first=$(SDE_CHANNEL_RESULTS)/$$1; stage=$${1%%_*}; shift; \
+	  [ -e $$first ] || return 0; \
+	  for input in "$$@"; do \
+	    if [ $$input -nt $$first ]; then \
+	      echo "$$input is newer than $$(basename $$first): the layout restarts at stage $$stage"; \
+	      for later in 2 3 4 5 6; do [ $$later -lt $$stage ] || rm -f $(SDE_CHANNEL_RESULTS)/$${later}_*; done; \
+	      return 0; \
+	    fi; \
+	  done; \
+	}; \
+	restart 2_1_floorplan.odb $(SDE_CHANNEL_FLOORPLAN_INPUTS); \
+	restart 3_1_place_gp_skip_io.odb $(SDE_CHANNEL_PLACE_INPUTS); \
+	restart 4_1_cts.odb $(SDE_CHANNEL_CTS_INPUTS); \
+	restart 5_1_grt.odb $(SDE_CHANNEL_ROUTE_INPUTS)
 
 sde_channel-synth: $(SDE_CHANNEL_BUILD)/synth.v
 
@@ -23,9 +51,26 @@ sde_channel-place: sde_channel-place-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_3_place_gp.def $(SDE_CHANNEL_BUILD)/3_place.def
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-place-timing
 
-# a first clock tree, not yet balanced
 sde_channel-cts: sde_channel-cts-run
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-cts-timing
+
+sde_channel-route: sde_channel-route-run
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SDE_CHANNEL_BUILD)/5_route.def
+
+# The paths of the final DEF and GDS are those that the sign-off configuration names.
+sde_channel-final: sde_channel-final-run
+	cp $(SDE_CHANNEL_RESULTS)/6_final.def $(SDE_CHANNEL_BUILD)/final.def
+	cp $(SDE_CHANNEL_RESULTS)/6_final.gds $(SDE_CHANNEL_BUILD)/final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-final-timing
+
+# Timing views are written from the channel's SDC without its driving cells, which the top replaces
+# with its own drivers.
+$(SDE_CHANNEL_BUILD)/views/sde_channel_views.sdc: $(SDE_CHANNEL_SDC)
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+sde_channel-views: sde_channel-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-views-run
 
 sde_channel-image: $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_place.def
 	mkdir -p runs/images
@@ -38,6 +83,5 @@ sde_channel-image: $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_p
 sde_channel-check: $(SDE_CHANNEL_BUILD)/3_place.def
 	$(PYTHON) flow/sde_channel/check_floorplan.py --def $< --config flow/sde_channel/config.mk
 
-# The flow does not follow the hook scripts, so a changed hook needs a clean layout.
 sde_channel-clean:
 	rm -rf $(SDE_CHANNEL_BUILD)/flow $(SDE_CHANNEL_BUILD)/*.def $(SDE_CHANNEL_BUILD)/*.def.log

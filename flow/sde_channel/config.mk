@@ -11,13 +11,17 @@ export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/sde_channel_func.sdc
 export CHANNEL_SDC = $(SDC_FILE)
 
 # LIBRARIES
-# Setup is closed at the slow corner only; flops take LVT from the first entry.
+# Flops take LVT from the first entry. Setup is repaired at the slow corner and hold at both; the
+# macros have one view, which both corners read.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(CHANNEL_BUILD)/synth.v
@@ -43,7 +47,9 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M5
 
 # PLACEMENT
-export PLACE_DENSITY = 0.68
+# At 0.68 the logic beside the east side of the bank block came to one global-route edge over capacity;
+# at 0.62, the utilization itself, it routed without overflow.
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/scan_stitch.tcl
@@ -52,7 +58,22 @@ export SKIP_REPORT_METRICS = 1
 
 
 # CLOCK TREE
-# Clock buffers are LVT (the specification's insertion budget rests on it).
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# One tree from clk_core with LVT buffers, on which the insertion budget rests. The skew bound keeps
+# the builder from trading skew for slack, with 20 ps of the 60 ps limit left for routing and corners.
+# Leaves drive at most 40 pins within 20 um, so that the wire after a leaf buffer keeps the slew
+# at the flops near the aim of 50 ps at the slow corner.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 50 \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 20 -apply_ndr none
+export PRE_CTS_TCL = $(CHANNEL_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_FLOW)/cts_ports.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/route_finish.tcl
+
+# TIMING REPAIR
+# Hold is repaired with 15 ps in hand at both corners, for the routed parasitics and flat timing.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15

@@ -38,14 +38,17 @@ set row_height 0.270
 set block_lx [expr {$site_width * round((($core_lx + $core_ux - $block_width) / 2.0) / $site_width)}]
 set top_row_ly [expr {$row_height * floor(($core_uy - $bank_height) / $row_height)}]
 
-# banks 0-3 in the north row, 4-7 below; each pair holds an even and an odd bank
+# banks 0-3 in the north row, 4-7 below; each pair holds an even and an odd bank. The two rows stand
+# 1.08 um apart, since the clock pin at the top of a south bank lies 0.3 um from the first data pin
+# of the bank above, and wires into both broke M4 spacing where the banks abutted.
+set stack_gap 1.08
 set index 0
 foreach name $banks {
   set row [expr {$index / 4}]
   set pair [expr {($index % 4) / 2}]
   set side [expr {$index % 2}]
   set x [expr {$block_lx + $pair * $pair_width + $side * ($bank_width + $pin_channel)}]
-  set y [expr {$top_row_ly - $row * $bank_height}]
+  set y [expr {$top_row_ly - $row * ($bank_height + $stack_gap)}]
   set orientation [expr {$side == 0 ? "MY" : "R0"}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   incr index

@@ -1,8 +1,11 @@
-# PLACED TIMING
-# Slow corner (SS, 0.63 V, 100 C) with the SDC's derates and uncertainty, wires estimated from placement.
+# STAGE TIMING
+# One corner a session (slow unless named) with the SDC's derates and uncertainty; wires estimated from
+# placement, or the extracted parasitics of the routed layout where a SPEF is given.
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
-  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${process}_nldm_2*.lib*]] {
     read_liberty $file
   }
 }
@@ -16,7 +19,11 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 }
 read_sdc $::env(TIMING_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(TIMING_REPORT)
 report_wns > $report

@@ -1,0 +1,10 @@
+# GLOBAL ROUTE AFTER REPAIR
+# The cells that the repair above added were routed incrementally, around the rest. The whole design
+# is routed globally once more with them, so that the detailed router starts from one consistent set of
+# guides and the overflow is read over every net.
+global_route -congestion_iterations 100 -verbose
+write_guides $::env(RESULTS_DIR)/route.guide
+estimate_parasitics -global_routing
+report_wns
+report_tns
+report_worst_slack -min
