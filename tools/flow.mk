@@ -32,14 +32,22 @@ sde_channel-results: $(SDE_CHANNEL_BUILD)/synth.v
 	  cp $(SDE_CHANNEL_SDC) $(SDE_CHANNEL_RESULTS)/1_2_yosys.sdc; \
 	fi
 
-sde_channel-floorplan-run: sde_channel-results
+sde_channel-floorplan-run: sde_channel-stale
 	$(SDE_CHANNEL_ORFS) floorplan > $(SDE_CHANNEL_BUILD)/floorplan.log 2>&1
 
-sde_channel-place-run: sde_channel-results
+sde_channel-place-run: sde_channel-stale
 	$(SDE_CHANNEL_ORFS) place > $(SDE_CHANNEL_BUILD)/place.log 2>&1
 
-sde_channel-cts-run: sde_channel-results
+sde_channel-cts-run: sde_channel-stale
 	$(SDE_CHANNEL_ORFS) cts > $(SDE_CHANNEL_BUILD)/cts.log 2>&1
+
+sde_channel-route-run: sde_channel-stale
+	$(SDE_CHANNEL_ORFS) route > $(SDE_CHANNEL_BUILD)/route.log 2>&1
+
+# the flow's final stage: fill cells are placed in routing, then the final report, its DEF and the
+# GDS merged by KLayout
+sde_channel-final-run: sde_channel-stale
+	$(SDE_CHANNEL_ORFS) finish > $(SDE_CHANNEL_BUILD)/final.log 2>&1
 
 # a DEF of a stage's database, since OpenROAD can't read the router's .odb
 $(SDE_CHANNEL_BUILD)/%.def: $(SDE_CHANNEL_RESULTS)/%.odb
@@ -53,12 +61,43 @@ sde_channel-place-timing: $(SDE_CHANNEL_BUILD)/3_place.def
 	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
 	done
 
-# timing behind the trial clock tree, clocks propagated
+# timing behind the clock tree, clocks propagated, and the tree's figures at both corners
 sde_channel-cts-timing: $(SDE_CHANNEL_BUILD)/4_cts.def
 	for mode in func shift; do \
 	  CLOCK_TREE_BUILT=1 STAGE_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
 	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/cts_timing_$$mode.txt \
 	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/cts_timing_$$mode.log 2>&1 || exit 1; \
+	done
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner STAGE_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TIMING_SDC=$(SDE_CHANNEL_SDC) \
+	  CLOCK_REPORT=$(SDE_CHANNEL_BUILD)/cts_clock_$$corner.txt \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/report_clock.tcl \
+	    > $(SDE_CHANNEL_BUILD)/cts_clock_$$corner.log 2>&1 || exit 1; \
+	done
+
+# timing of the routed partition on its extracted parasitics, both modes and corners, and the tree's figures
+sde_channel-final-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  CLOCK_TREE_BUILT=1 TIMING_CORNER=$$corner STAGE_DB=$(SDE_CHANNEL_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(SDE_CHANNEL_RESULTS)/6_final.spef TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
+	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/final_timing_$${mode}_$$corner.txt \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/report_timing.tcl \
+	    > $(SDE_CHANNEL_BUILD)/final_timing_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner STAGE_DB=$(SDE_CHANNEL_RESULTS)/6_final.odb TIMING_SDC=$(SDE_CHANNEL_SDC) \
+	  SPEF_FILE=$(SDE_CHANNEL_RESULTS)/6_final.spef CLOCK_REPORT=$(SDE_CHANNEL_BUILD)/final_clock_$$corner.txt \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/report_clock.tcl \
+	    > $(SDE_CHANNEL_BUILD)/final_clock_$$corner.log 2>&1 || exit 1; \
+	done
+
+# hand-off views of the routed partition: abstract and one timing view a corner, each in its own session
+sde_channel-views-run: $(SDE_CHANNEL_BUILD)/views/sde_channel_views.sdc
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(SDE_CHANNEL_RESULTS)/6_final.odb VIEW_SDC=$< VIEW_DIR=$(SDE_CHANNEL_BUILD)/views \
+	  VIEW_SPEF=$(SDE_CHANNEL_RESULTS)/6_final.spef \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/write_views.tcl \
+	    > $(SDE_CHANNEL_BUILD)/views/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 endif
