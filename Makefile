@@ -9,6 +9,7 @@ PYTHON ?= python3
 -include flow/sde_top.mk
 -include tools/checks.mk
 -include tools/netlist.mk
+-include tools/scan.mk
 
 .PHONY: help ci model-test bench mutants flow-ci early checks-ci signoff clean
 
@@ -53,6 +54,7 @@ checks-ci:
 	$(MAKE) eqcheck-channel EQCHECK_CHANNEL_NETLIST=$(BUILD)/sde_channel/last.v
 	$(MAKE) eqcheck-top EQCHECK_TOP_NETLIST=$(BUILD)/sde_top/last.v
 	$(MAKE) reset-sim-channel reset-sim-top
+	$(MAKE) scan-sim-channel
 
 ci: model-test bench mutants flow-ci early checks-ci
 
