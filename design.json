@@ -57,7 +57,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=arm_trigger",
+      "+test=sequencer +seed=2",
+      "+test=registers +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_sweep +seed=5"
     ]
   },
   "spec": "doc/specification.rst",
