@@ -69,8 +69,11 @@ $(SDE_CHANNEL_BUILD)/views/sde_channel_views.sdc: $(SDE_CHANNEL_SDC)
 	mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
+# The abstract keeps the wires that land on each pin as obstructions over the pin, which would shut the
+# top's router out; they are cut back to the pin's spacing.
 sde_channel-views: sde_channel-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_channel-views-run
+	$(PYTHON) flow/sde_channel/abstract_pins.py $(SDE_CHANNEL_BUILD)/views/sde_channel.lef
 
 sde_channel-image: $(SDE_CHANNEL_BUILD)/2_floorplan.def $(SDE_CHANNEL_BUILD)/3_place.def
 	mkdir -p runs/images
