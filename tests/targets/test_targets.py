@@ -1,3 +1,4 @@
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -47,3 +48,56 @@ def test_layout_fails_without_its_def(tmp_path):
     status, output = layout("top.def", tmp_path / "missing.def")
     assert status == 2
     assert "cannot measure" in output
+
+
+# FLAT TIMING
+
+def timing_reports(tmp_path, replace=None):
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            source = f"timing_{mode}_{corner}"
+            if replace and (mode, corner) == ("func", "fast"):
+                source = replace
+            for suffix in (".txt", ".log"):
+                shutil.copy(CASES / (source + suffix), tmp_path / f"timing_{mode}_{corner}{suffix}")
+    return sorted(tmp_path.glob("*.txt"))
+
+
+def test_timing_passes_on_plain_case(tmp_path):
+    status, output = run("flat_timing_check.py", *timing_reports(tmp_path))
+    assert status == 0, output
+
+
+def test_timing_fails_on_boundary_hold_at_fast_corner(tmp_path):
+    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_hold_minus_5ps"))
+    assert status == 1
+    assert "FAIL  func fast: worst hold from top stations to partition port registers -5.0 ps" in output
+
+
+def test_timing_fails_when_the_sdc_warns_flat(tmp_path):
+    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_sdc_warning"))
+    assert status == 1
+    assert "FAIL  func fast: the top's SDC reads flat without warnings (1)" in output
+
+
+def test_timing_fails_on_a_cut_report(tmp_path):
+    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_truncated"))
+    assert status == 2
+    assert "incomplete report" in output
+
+
+def test_timing_fails_without_the_session_log(tmp_path):
+    reports = timing_reports(tmp_path)
+    (tmp_path / "timing_func_fast.log").unlink()
+    status, output = run("flat_timing_check.py", *reports)
+    assert status == 2
+    assert "cannot read the session log" in output
+
+
+def test_timing_signoff_refuses_estimates(tmp_path):
+    reports = timing_reports(tmp_path)
+    estimated = tmp_path / "timing_func_slow.txt"
+    estimated.write_text(estimated.read_text().replace("parasitics extracted", "parasitics estimated"))
+    status, output = run("flat_timing_check.py", "--signoff", *reports)
+    assert status == 1
+    assert "FAIL  func slow: extracted parasitics at every level" in output
