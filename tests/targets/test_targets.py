@@ -50,6 +50,45 @@ def test_layout_fails_without_its_def(tmp_path):
     assert "cannot measure" in output
 
 
+# CLOCK TREE
+
+def test_clock_passes_on_plain_case():
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast.txt")
+    assert status == 0, output
+
+
+def test_clock_fails_on_partition_skew_over_limit():
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast_skew_80ps.txt")
+    assert status == 1
+    assert "FAIL  fast: skew inside u_ch1 80.0 ps" in output
+
+
+def test_clock_fails_on_insertion_over_limit():
+    status, output = run("clock_targets.py", CASES / "clock_slow_late_740ps.txt", CASES / "clock_fast.txt")
+    assert status == 1
+    assert "FAIL  slow: insertion delay 740.0 ps" in output
+
+
+def test_clock_fails_without_a_tree_in_a_partition():
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast_no_tree.txt")
+    assert status == 1
+    assert "no clock tree at u_ch1" in output
+
+
+def test_clock_fails_with_a_corner_missing():
+    status, output = run("clock_targets.py", CASES / "clock_fast.txt")
+    assert status == 1
+    assert "FAIL  clock report at the slow corner" in output
+
+
+def test_clock_fails_on_a_cut_report(tmp_path):
+    cut = tmp_path / "clock_fast.txt"
+    cut.write_text("\n".join((CASES / "clock_fast.txt").read_text().splitlines()[:6]) + "\n")
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", cut)
+    assert status == 2
+    assert "incomplete report" in output
+
+
 # FLAT TIMING
 
 def timing_reports(tmp_path, replace=None):
