@@ -19,7 +19,7 @@ TOP_PARTITION_DB ?= $(lastword $(wildcard $(addprefix $(TOP_PARTITION_RESULTS)/,
 TOP_CORNERS := slow typical fast
 
 .PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing \
-	sde_top-cts sde_top-route sde_top-final
+	sde_top-cts sde_top-route sde_top-final sde_top-clock-report
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
@@ -123,3 +123,15 @@ sde_top-final:
 	TOP_STAGE_DB=$(TOP_RESULTS)/6_final.odb TOP_STAGE_DEF=$(TOP_BUILD)/final.def \
 		$(TOP_PNR_RUN) flow/sde_top/write_def.tcl > $(TOP_BUILD)/final.def.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# CLOCK REPORT
+# Insertion delay to the partition pins and to the top registers of each tap, with extracted wires,
+# one session a corner.
+sde_top-clock-report:
+	for corner in slow fast; do \
+		latency=$$(sed -n 's/^set partition_port_latency([a-z]*) //p' $(TOP_VIEWS)/sde_channel_latency_$$corner.tcl); \
+		TOP_TIMING_CORNER=$$corner TOP_TIMING_SDC=$(TOP_FUNC_SDC) TOP_VIEWS=$(TOP_VIEWS) TOP_ROOT=$(CURDIR) \
+		TOP_PARTITION_LATENCY=$$latency TOP_STAGE_DB=$(TOP_RESULTS)/6_final.odb $(TOP_PNR_RUN) \
+			flow/sde_top/report_clock.tcl > $(TOP_BUILD)/clock_$$corner.txt 2>&1 || exit 1; \
+		grep -E "^(partition|top registers|skew)" $(TOP_BUILD)/clock_$$corner.txt; \
+	done

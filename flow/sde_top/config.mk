@@ -58,10 +58,11 @@ export IO_PLACER_V = M5 M7
 # placement (stations.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/stations.tcl
 
-# SCAN PORTS
-# After the placement repair, each channel scan net gets one buffer beside its partition pin
-# (scan_ports.tcl).
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/scan_ports.tcl
+# PORTS
+# After the placement repair, each channel scan net gets one buffer beside its partition pin, and
+# every port that meets logic gets a buffer (ports.tcl). Later repairs keep the port buffers.
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/ports.tcl
+export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # clock_trunk.tcl builds the trunk, the H-tree to the partition pins and one delay-matched tap a
@@ -78,9 +79,11 @@ export TOP_CLOCK_REPORT = $(TOP_BUILD)/clock_report.txt
 export TOP_VIEWS
 
 # TIMING REPAIR
-# Hold is repaired with 15 ps in hand at both corners, for routed parasitics and the final views.
+# Hold is repaired with 8 ps in hand at both corners. On the routed layout sign-off read hold about
+# 2 ps worse than the flow, and each picosecond of margin costs a buffer on many of the 1,040
+# west sample inputs, whose budget gives no hold time outside.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SKIP_REPORT_METRICS = 1
 
 # GDS

@@ -6,7 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 # so each net runs straight over the south partition on M7, where no cell can stand. Repair would
 # otherwise put its buffers in the nearest free rows, the east strip, and lead the net round the
 # partition. Each net therefore gets exactly one buffer, in the spine beside the partition pin, and
-# is kept from later repair.
+# its run to the port is kept from later repair. The short net between buffer and pin stays free
+# for hold buffers.
 proc chain_buffers {iterm direction} {
     set found {}
     set net [$iterm getNet]
@@ -79,12 +80,54 @@ foreach inst $partitions {
         set y [expr {([$box yMin] + [$box yMax]) / 2 + $outward * round(6.0 * $dbu) - [$master getHeight] / 2}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lappend keep_nets [$port_net getName] [$pin_net getName]
+        lappend keep_nets [$port_net getName]
         incr count
     }
 }
+puts "scan port nets rebuilt: $count, each with one buffer at its partition pin"
+
+# PORT BUFFERS
+# Every other data port gets a buffer of its own where the placement repair left it meeting logic
+# directly, so that the outside driver and load see one cell.
+proc is_buffer {inst} {
+    string match {[BH][UB]*} [[$inst getMaster] getName]
+}
+
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set added 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_fabric}} continue
+    if {[lsearch -exact $keep_nets [$net getName]] >= 0} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![is_buffer [$iterm getInst]]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set inner [odb::dbNet_create $block "[$bterm getName]_port"]
+    set buffer [odb::dbInst_create $block $port_master "[$bterm getName]_port_buf"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 4000)}]
+    set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+}
+puts "port buffers added: $added"
+
 detailed_placement
 foreach name $keep_nets {
     set_dont_touch [get_nets $name]
 }
-puts "scan port nets rebuilt: $count, each with one buffer at its partition pin"
