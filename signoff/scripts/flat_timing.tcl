@@ -61,6 +61,7 @@ foreach {direction from to} [list into $top_registers $channel_registers outof $
 }
 
 # ANNOTATION AND CONSTRAINT COVERAGE
+# Tie cells hold constants, so their nets need no parasitics.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set loaded_unannotated 0
 foreach line [split $annotation "\n"] {

@@ -6,9 +6,14 @@ import sys
 
 HOLD_AREA_MAX_PCT = 7.0
 SLVT_MAX_PCT = 28.0
+CHANNEL_MAX_UM = 12.0
+
+# The partition's core is sized for 62% at the middle of the expected layout growth, which gives
+# 59.7 to 64.4% over its whole range, so the placed figure is held to 62 +/- 3 points.
 UTILIZATION_PCT = 62.0
 UTILIZATION_TOLERANCE_PCT = 3.0
-CHANNEL_MAX_UM = 12.0
+
+# The die's edges lie on the row and site grid, so 2:1 holds to within two rows (0.54 um) of width.
 DIE_RATIO = 2.0
 DIE_SNAP_UM = 0.54
 
