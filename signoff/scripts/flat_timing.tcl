@@ -79,6 +79,8 @@ with_output_to_variable coverage { check_setup -verbose }
 foreach line [split $coverage "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> text]} {
     puts $report "check_setup $text"
+  } elseif {[regexp {^\s+(\S.*)$} $line -> text]} {
+    puts $report "check_setup_item $text"
   }
 }
 

@@ -19,7 +19,7 @@ def read_report(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise Unreadable(f"cannot read {path}: {error}")
-    report = {"path": path, "boundary": {}, "check_setup": [], "unannotated": []}
+    report = {"path": path, "boundary": {}, "check_setup": [], "check_setup_items": [], "unannotated": []}
     for line in lines:
         words = line.split()
         if not words:
@@ -42,6 +42,8 @@ def read_report(path):
                 report["unannotated"].append(words[1])
             elif key == "check_setup":
                 report["check_setup"].append(line.split(None, 1)[1])
+            elif key == "check_setup_item":
+                report["check_setup_items"].append(line.split(None, 1)[1])
             elif key == "end":
                 report["end"] = True
         except (IndexError, ValueError):
@@ -133,6 +135,8 @@ def main():
             print(f"      {pin}")
         for text in report["check_setup"]:
             print(f"INFO  {name}: check_setup: {text}")
+        if report["check_setup_items"]:
+            print(f"      {' '.join(report['check_setup_items'][:12])}")
         for check in ("setup", "hold"):
             worst, total = report[check]
             verdict.check(worst >= 0.0, f"{name}: {check} WNS {worst:.1f} ps, TNS {total:.1f} ps")
