@@ -36,3 +36,9 @@ input_ns = [0.0, 0.4545]
 output_ns = [0.0, 0.4545]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register bus is 32 bits wide, and no channel register holds more than 28 written bits (PL_DATA)"
