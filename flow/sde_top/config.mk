@@ -86,6 +86,9 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 8
 export SKIP_REPORT_METRICS = 1
 
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(TOP_ROOT)/flow/sde_top/global_route.tcl
+
 # GDS
 # The partition's own GDS is merged in once it exists; until then its cells are left empty. The
 # kit's RAMs have no layout, so the partition's RAM cells stay empty in either case.

@@ -30,6 +30,11 @@ proc chain_buffers {iterm direction} {
 }
 
 set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+
+# Sign-off, one corner a session, reads hold on the scan inputs 10 to 15 ps worse at FF than the
+# flow's two-corner repair, which leaves them alone. Two small buffers behind the spine buffer
+# give them about 20 ps at FF; their setup slack at SS is about 190 ps.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set keep_nets {}
 set count 0
 set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sde_channel" ? $inst : [continue]} }]
@@ -68,18 +73,28 @@ foreach inst $partitions {
 
         # one buffer in the spine, 6 um off the pin
         set buffer [odb::dbInst_create $block $master "[$inst getName]_${name}_buf"]
-        if {$direction eq "in"} {
-            [$buffer findITerm A] connect $port_net
-            [$buffer findITerm Y] connect $pin_net
-        } else {
-            [$buffer findITerm A] connect $pin_net
-            [$buffer findITerm Y] connect $port_net
-        }
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2 + $outward * round(6.0 * $dbu) - [$master getHeight] / 2}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        if {$direction eq "in"} {
+            [$buffer findITerm A] connect $port_net
+            set net $pin_net
+            foreach stage {1 2} {
+                set delay [odb::dbInst_create $block $delay_master "[$inst getName]_${name}_hold$stage"]
+                set stage_net [odb::dbNet_create $block "[$inst getName]_${name}_stage$stage"]
+                [$delay findITerm A] connect $stage_net
+                [$delay findITerm Y] connect $net
+                $delay setLocation [expr {$x + $stage * round(1.0 * $dbu)}] $y
+                $delay setPlacementStatus PLACED
+                set net $stage_net
+            }
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm Y] connect $port_net
+        }
         lappend keep_nets [$port_net getName]
         incr count
     }
@@ -88,7 +103,9 @@ puts "scan port nets rebuilt: $count, each with one buffer at its partition pin"
 
 # PORT BUFFERS
 # Every other data port gets a buffer of its own where the placement repair left it meeting logic
-# directly, so that the outside driver and load see one cell.
+# directly, so that the outside driver and load see one cell. Such an input reaches its register
+# through a single gate, and sign-off read its hold 11 ps worse than the flow's repair, so two small
+# buffers follow the port buffer.
 proc is_buffer {inst} {
     string match {[BH][UB]*} [[$inst getMaster] getName]
 }
@@ -105,6 +122,7 @@ foreach bterm [$block getBTerms] {
     }
     if {!$logic} continue
     set inner [odb::dbNet_create $block "[$bterm getName]_port"]
+    set port_delays {}
     set buffer [odb::dbInst_create $block $port_master "[$bterm getName]_port_buf"]
     foreach iterm [$net getITerms] {
         $iterm disconnect
@@ -112,7 +130,16 @@ foreach bterm [$block getBTerms] {
     }
     if {[$bterm getIoType] eq "INPUT"} {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
+        set stage_net $inner
+        foreach stage {1 2} {
+            set delay [odb::dbInst_create $block $delay_master "[$bterm getName]_port_hold$stage"]
+            set next [odb::dbNet_create $block "[$bterm getName]_port_stage$stage"]
+            [$delay findITerm A] connect $next
+            [$delay findITerm Y] connect $stage_net
+            lappend port_delays $delay
+            set stage_net $next
+        }
+        [$buffer findITerm Y] connect $stage_net
     } else {
         [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $net
@@ -123,6 +150,10 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    foreach delay $port_delays {
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+    }
     incr added
 }
 puts "port buffers added: $added"
