@@ -51,14 +51,14 @@ sde_channel-final-run: sde_channel-stale
 
 # a DEF of a stage's database, since OpenROAD can't read the router's .odb
 $(SDE_CHANNEL_BUILD)/%.def: $(SDE_CHANNEL_RESULTS)/%.odb
-	STAGE_DB=$< STAGE_DEF=$@ $(LAYPNR) -exit flow/sde_channel/write_def.tcl > $@.log 2>&1
+	STAGE_DB=$< STAGE_DEF=$@ $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/write_def.tcl > $@.log 2>&1
 
 # placed timing at the slow corner, in both modes
 sde_channel-place-timing: $(SDE_CHANNEL_BUILD)/3_place.def
 	for mode in func shift; do \
 	  STAGE_DB=$(SDE_CHANNEL_RESULTS)/3_place.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
 	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/place_timing_$$mode.txt \
-	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/place_timing_$$mode.log 2>&1 || exit 1; \
 	done
 
 # timing behind the clock tree, clocks propagated, and the tree's figures at both corners
@@ -66,7 +66,7 @@ sde_channel-cts-timing: $(SDE_CHANNEL_BUILD)/4_cts.def
 	for mode in func shift; do \
 	  CLOCK_TREE_BUILT=1 STAGE_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TIMING_SDC=flow/sdc/sde_channel_$$mode.sdc \
 	  TIMING_REPORT=$(SDE_CHANNEL_BUILD)/cts_timing_$$mode.txt \
-	  $(LAYPNR) -exit flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/cts_timing_$$mode.log 2>&1 || exit 1; \
+	  $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS) flow/sde_channel/report_timing.tcl > $(SDE_CHANNEL_BUILD)/cts_timing_$$mode.log 2>&1 || exit 1; \
 	done
 	for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner STAGE_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TIMING_SDC=$(SDE_CHANNEL_SDC) \
