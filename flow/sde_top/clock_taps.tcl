@@ -86,8 +86,13 @@ proc remove_pad {column} {
 # latency to its port registers, one delay buffer at a time. The match is made at the fast corner,
 # where hold between stations and port registers is decided. Setup at the slow corner has the
 # margin of the port budgets.
+# The latencies are read with a trial global route, which prices the trees' wires by their layers
+# and lengths. From placement alone the east tap came out 19 ps early and the first 9 ps late
+# against extraction.
 set trim_corner fast
 set pad_delay 12.0
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 for {set round 0} {$round < 3} {incr round} {
     set pin_latency [mean [partition_arrivals $trim_corner]]
     set target [expr {$pin_latency + $::top_partition_latency($trim_corner)}]
@@ -108,7 +113,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {!$changed} break
     detailed_placement
-    estimate_parasitics -placement
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
 }
 
 # CLOCK WIRES
@@ -138,6 +144,7 @@ proc clock_report {file} {
 }
 clock_report $::env(TOP_CLOCK_REPORT)
 report_clock_latency -digits 1
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing_helper

@@ -79,11 +79,11 @@ export TOP_CLOCK_REPORT = $(TOP_BUILD)/clock_report.txt
 export TOP_VIEWS
 
 # TIMING REPAIR
-# Hold is repaired with 8 ps in hand at both corners. On the routed layout sign-off read hold about
-# 2 ps worse than the flow, and each picosecond of margin costs a buffer on many of the 1,040
-# west sample inputs, whose budget gives no hold time outside.
+# Hold is repaired with 12 ps in hand at both corners. Sign-off read hold on the west sample inputs,
+# whose budget gives no hold time outside, up to 18 ps worse than the flow's two-corner session, and
+# each picosecond of margin costs a buffer on many of those 1,040 inputs.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 12
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
