@@ -11,7 +11,7 @@ PYTHON ?= python3
 -include tools/netlist.mk
 -include tools/scan.mk
 
-.PHONY: help ci model-test bench mutants flow-ci early checks-ci signoff clean
+.PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci signoff clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -30,18 +30,26 @@ bench: | $(BUILD)
 	signoff run signoff/sde_top.toml --only lock,design,bench --out $(BUILD)/ci/sde_top.bench
 
 mutants: | $(BUILD)
-	signoff run signoff/sde_channel.toml --only mutants --out $(BUILD)/ci/sde_channel.mutants
-	signoff run signoff/sde_top.toml --only mutants --out $(BUILD)/ci/sde_top.mutants
+	signoff run signoff/sde_channel.toml --only mutants -j 8 --out $(BUILD)/ci/sde_channel.mutants
+	signoff run signoff/sde_top.toml --only mutants -j 8 --out $(BUILD)/ci/sde_top.mutants
 
-# LAYOUT AT FULL SIZE, AS FAR AS EACH LEVEL GOES
+# LAYOUT AT FULL SIZE, THROUGH DETAILED ROUTING AT BOTH LEVELS
 flow-ci:
-	$(MAKE) sde_channel-place
+	$(MAKE) sde_channel-views
 	$(MAKE) sde_channel-check
-	$(PYTHON) flow/check_slack.py --level sde_channel $(BUILD)/sde_channel/place_timing_func.txt $(BUILD)/sde_channel/place_timing_shift.txt
+	$(PYTHON) flow/check_slack.py --level sde_channel $(BUILD)/sde_channel/place_timing_func.txt \
+	  $(BUILD)/sde_channel/final_timing_func_slow.txt $(BUILD)/sde_channel/final_timing_func_fast.txt \
+	  $(BUILD)/sde_channel/final_timing_shift_slow.txt $(BUILD)/sde_channel/final_timing_shift_fast.txt
 	$(MAKE) sde_top-views sde_top-synth
 	$(MAKE) sde_top-place
 	$(MAKE) sde_top-defs sde_top-timing
 	$(PYTHON) flow/check_slack.py --level sde_top $(BUILD)/sde_top/timing_*_slow.txt $(BUILD)/sde_top/timing_*_fast.txt
+	$(MAKE) sde_top-cts sde_top-route sde_top-final
+
+# LAYOUT CHECKS OF THE SIGN-OFF COMMAND ON THE ROUTED LEVELS
+layout-ci:
+	signoff run signoff/sde_channel.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_channel.layout
+	signoff run signoff/sde_top.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_top.layout
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
 early:
@@ -56,7 +64,7 @@ checks-ci:
 	$(MAKE) reset-sim-channel reset-sim-top
 	$(MAKE) scan-sim-channel
 
-ci: model-test bench mutants flow-ci early checks-ci
+ci: model-test bench mutants flow-ci early checks-ci layout-ci
 
 clean:
 	rm -rf $(BUILD)/ci
