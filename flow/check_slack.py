@@ -26,7 +26,7 @@ def main():
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
 
-    key = f"{args.level}:flow_slack"
+    key = f"{args.level}.flow_slack"
     waived = key in pending_keys(pathlib.Path(args.pending))
     failed = False
     for report in args.reports:

@@ -24,5 +24,5 @@ def test_report_without_figures_fails():
 
 def test_listed_slack_passes(tmp_path):
     pending = tmp_path / "pending"
-    pending.write_text("sde_channel:flow_slack  placed setup is still short\n")
+    pending.write_text("sde_channel.flow_slack  placed setup is still short\n")
     assert run(CASES / "negative.txt", pending=pending).returncode == 0
