@@ -75,7 +75,6 @@ set run [expr {$port_x - $htree_x}]
 set segments [expr {int(ceil(($rise + $run) / 125.0))}]
 set step [expr {($rise + $run) / $segments}]
 set net $port_net
-set trunk_nets {}
 for {set k 0} {$k < $segments} {incr k} {
     set distance [expr {$k * $step}]
     if {$distance <= $rise} {
@@ -87,7 +86,6 @@ for {set k 0} {$k < $segments} {incr k} {
     }
     set next [clock_net clk_core_trunk_$k]
     clock_buffer clk_core_trunk_buf_$k $trunk_cell $x $y $net $next
-    lappend trunk_nets [list $next $x $y]
     set net $next
 }
 
@@ -163,7 +161,6 @@ foreach iterm $registers {
     dict lappend ::top_column_registers $nearest [[$iterm getInst] getName]
 }
 
-set ::top_tap_nets {}
 set ::top_tap_chains [dict create]
 for {set column 0} {$column < 5} {incr column} {
     lassign [lindex $sources $column] net source_x source_y
@@ -179,7 +176,6 @@ for {set column 0} {$column < 5} {incr column} {
     foreach iterm [dict get $column_registers $column] {
         $iterm connect $tap
     }
-    lappend ::top_tap_nets [$tap getName]
     dict set ::top_tap_chains $column $chain
     puts [format "tap %d: source %s at (%.1f, %.1f) um, %d registers, %d delay buffers" $column [$net getName] \
         $source_x $source_y [llength [dict get $column_registers $column]] $pad_count]
