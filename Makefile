@@ -10,8 +10,9 @@ PYTHON ?= python3
 -include tools/checks.mk
 -include tools/netlist.mk
 -include tools/scan.mk
+-include tools/targets.mk
 
-.PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci signoff clean
+.PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci handoff signoff clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -22,7 +23,7 @@ $(BUILD):
 
 # REFERENCE MODEL
 model-test: | $(BUILD)
-	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/flow
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/flow tests/targets
 
 # FUNCTION CHECKS
 bench: | $(BUILD)
@@ -65,6 +66,36 @@ checks-ci:
 	$(MAKE) scan-sim-channel
 
 ci: model-test bench mutants flow-ci early checks-ci layout-ci
+
+# HAND-OFF VIEWS
+# The partition's abstract, timing views, netlist, parasitics and constraints, and both GDS files.
+HANDOFF := $(BUILD)/handoff
+CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
+TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
+
+handoff:
+	mkdir -p $(HANDOFF)/sde_channel $(HANDOFF)/sde_top
+	cp $(BUILD)/sde_channel/final.gds $(BUILD)/sde_channel/views/sde_channel.lef $(BUILD)/sde_channel/views/sde_channel_*.lib \
+	  $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef flow/sdc/sde_channel_func.sdc flow/sdc/sde_channel_shift.sdc \
+	  $(HANDOFF)/sde_channel/
+	cp $(BUILD)/sde_top/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+	  flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc $(HANDOFF)/sde_top/
+	ls -l $(HANDOFF)/*
+
+# WHOLE SIGN-OFF
+# Every level from a clean build to GDS, the sign-off command at each level, then the project's own
+# checks. Each step runs even when an earlier one failed, and the goal fails if any did.
+signoff:
+	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top
+	$(MAKE) flow-ci
+	$(MAKE) handoff
+	status=0; \
+	signoff run signoff/sde_channel.toml -j 4 --out $(BUILD)/signoff/sde_channel || status=1; \
+	signoff run signoff/sde_top.toml -j 4 --out $(BUILD)/signoff/sde_top || status=1; \
+	$(MAKE) checks-ci || status=1; \
+	$(MAKE) scan-sim-top || status=1; \
+	$(MAKE) targets-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/ci

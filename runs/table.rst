@@ -14,5 +14,6 @@ ch-place-8   channel     placement     1775af3      +44.0    0        +16.8     
 ch-place-6   channel     placement     b620374      +47.5    0        +16.7     \-     \-          6 engines at 160 x 150 um, 51.7%
 top-place-1  top         placement     4a991c5      +78.1    0        +14.2     \-     \-          18,595 cells, 750 x 375 um die
 ch-route-1   channel     final (GDS)   231ad7e      +25.9    0        +11.8     0      0           6,680, 150 x 140 um, 61.2%
-top-route-1  top         final (GDS)   69d6ce0      +23.0    0        -13.5     0      0           35,401 cells, 710 x 355 um
+top-route-A  top         final (GDS)   69d6ce0      +23.0    0        -13.5     0      0           35,401 cells, 710 x 355 um
+top-route-1  top         final (GDS)   b6e7787      +73.5    0        +2.3      0      0           32,181 cells, 3,907 um2
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
