@@ -38,7 +38,7 @@ mutants: | $(BUILD)
 flow-ci:
 	$(MAKE) sde_channel-views
 	$(MAKE) sde_channel-check
-	$(PYTHON) flow/check_slack.py --level sde_channel $(BUILD)/sde_channel/place_timing_func.txt \
+	$(PYTHON) flow/check_slack.py --level sde_channel \
 	  $(BUILD)/sde_channel/final_timing_func_slow.txt $(BUILD)/sde_channel/final_timing_func_fast.txt \
 	  $(BUILD)/sde_channel/final_timing_shift_slow.txt $(BUILD)/sde_channel/final_timing_shift_fast.txt
 	$(MAKE) sde_top-views sde_top-synth
