@@ -31,8 +31,8 @@ bench: | $(BUILD)
 	signoff run signoff/sde_top.toml --only lock,design,bench --out $(BUILD)/ci/sde_top.bench
 
 mutants: | $(BUILD)
-	signoff run signoff/sde_channel.toml --only mutants -j 8 --out $(BUILD)/ci/sde_channel.mutants
-	signoff run signoff/sde_top.toml --only mutants -j 8 --out $(BUILD)/ci/sde_top.mutants
+	signoff run signoff/sde_channel.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/sde_channel.mutants
+	signoff run signoff/sde_top.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/sde_top.mutants
 
 # LAYOUT AT FULL SIZE, THROUGH DETAILED ROUTING AT BOTH LEVELS
 flow-ci:

@@ -446,3 +446,11 @@ last word written, on the workload of 72 segments of 32 words in ``tests/cases``
 ``stream_bits_per_cycle``, ``encode_bits_per_cycle``, ``encode_ideal_bits_per_cycle`` (from the
 ENGINES register), and at the top ``trigger_latency_cycles`` (the largest over the channels) and
 ``trigger_latency_spread_cycles``. The Timbales-SDE verification plan lists the runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b1d5e4b, after the first routed layouts of both levels, their first
+whole sign-off run at the partition and the bench runs at both levels. The frozen RTL builds the
+layouts of the runs ``ch-route-1`` and ``top-route-1``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit message.
