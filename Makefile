@@ -63,7 +63,7 @@ checks-ci:
 	$(MAKE) eqcheck-channel EQCHECK_CHANNEL_NETLIST=$(BUILD)/sde_channel/last.v
 	$(MAKE) eqcheck-top EQCHECK_TOP_NETLIST=$(BUILD)/sde_top/last.v
 	$(MAKE) reset-sim-channel reset-sim-top
-	$(MAKE) scan-sim-channel
+	$(MAKE) scan-sim-channel scan-sim-top
 
 ci: model-test bench mutants flow-ci early checks-ci layout-ci
 

@@ -64,13 +64,24 @@ set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
 # scan chains, south edge below each column
-set scan_in [get_ports {scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+set core_chain_numbers {}
+for {set chain 0} {$chain < 71} {incr chain} {
+    lappend core_chain_numbers $chain
+}
+set scan_in [get_ports [lmap chain $core_chain_numbers { format {scan_in[%d]} $chain }]]
+set scan_out [get_ports [lmap chain $core_chain_numbers { format {scan_out[%d]} $chain }]]
 set scan_budget [expr {ceil(0.40 * $core_period)}]
 set_input_delay {*}$core_outside -max $scan_budget $scan_in
 set_input_delay {*}$core_outside -min 0 $scan_in
 set_output_delay {*}$core_outside -max $scan_budget $scan_out
 set_output_delay {*}$core_outside -min 0 $scan_out
+
+# the top's fabric chain
+set fabric_scan_budget [expr {ceil(0.40 * $fabric_period)}]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[71]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[71]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[71]}]
 
 # RESETS
 # Both reset pins assert asynchronously and are released through two-stage synchronizers, so

@@ -31,6 +31,12 @@ export FOOTPRINT_TCL = $(TOP_ROOT)/flow/sde_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/sde_top/partitions.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/sde_top/pdn.tcl
 
+# SCAN
+# Every top flop but the reset synchronizers becomes a scan flop after the floorplan, and the
+# chains are stitched by location after global placement (scan_swap.tcl, scan_stitch.tcl).
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/sde_top/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/sde_top/scan_stitch.tcl
+
 # Rows stop 10 um from the partitions' sides and 5 um from their spine edges, so the channels
 # and the die margins stay free of cells and the top's logic sits in the spine and the strip.
 export MACRO_ROWS_HALO_X = 10
@@ -79,11 +85,11 @@ export TOP_CLOCK_REPORT = $(TOP_BUILD)/clock_report.txt
 export TOP_VIEWS
 
 # TIMING REPAIR
-# Hold is repaired with 12 ps in hand at both corners. Sign-off read hold on the west sample inputs,
+# Hold is repaired with 20 ps in hand at both corners. Sign-off read hold on the west sample inputs,
 # whose budget gives no hold time outside, up to 18 ps worse than the flow's two-corner session, and
 # each picosecond of margin costs a buffer on many of those 1,040 inputs.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
