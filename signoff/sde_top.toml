@@ -59,3 +59,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, asserted at once and released through two-stage synchronizers"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register port treats NONSEQ and SEQ transfers alike, so only htrans[1] tells a transfer from IDLE or BUSY"
