@@ -44,6 +44,8 @@ foreach inst $partitions {
         set name [[$iterm getMTerm] getName]
         if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
         set direction [expr {[string match scan_in* $name] ? "in" : "out"}]
+        # New names carry no brackets, which the extracted parasitics would not match.
+        set base "[$inst getName]_[string map {"\[" "_" "\]" ""} $name]"
         if {[$iterm getNet] eq "NULL"} continue
 
         # remove the repair's buffers between the pin and the port
@@ -67,12 +69,12 @@ foreach inst $partitions {
             if {$pin_net ne "NULL"} {
                 $iterm disconnect
             }
-            set pin_net [odb::dbNet_create $block "[$inst getName]_${name}_pin"]
+            set pin_net [odb::dbNet_create $block "${base}_pin"]
             $iterm connect $pin_net
         }
 
         # one buffer in the spine, 6 um off the pin
-        set buffer [odb::dbInst_create $block $master "[$inst getName]_${name}_buf"]
+        set buffer [odb::dbInst_create $block $master "${base}_buf"]
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2 + $outward * round(6.0 * $dbu) - [$master getHeight] / 2}]
@@ -82,8 +84,8 @@ foreach inst $partitions {
             [$buffer findITerm A] connect $port_net
             set net $pin_net
             foreach stage {1 2} {
-                set delay [odb::dbInst_create $block $delay_master "[$inst getName]_${name}_hold$stage"]
-                set stage_net [odb::dbNet_create $block "[$inst getName]_${name}_stage$stage"]
+                set delay [odb::dbInst_create $block $delay_master "${base}_hold$stage"]
+                set stage_net [odb::dbNet_create $block "${base}_stage$stage"]
                 [$delay findITerm A] connect $stage_net
                 [$delay findITerm Y] connect $net
                 $delay setLocation [expr {$x + $stage * round(1.0 * $dbu)}] $y
@@ -121,9 +123,10 @@ foreach bterm [$block getBTerms] {
         if {![is_buffer [$iterm getInst]]} { set logic 1 }
     }
     if {!$logic} continue
-    set inner [odb::dbNet_create $block "[$bterm getName]_port"]
+    set base [string map {"\[" "_" "\]" ""} [$bterm getName]]
+    set inner [odb::dbNet_create $block "${base}_port"]
     set port_delays {}
-    set buffer [odb::dbInst_create $block $port_master "[$bterm getName]_port_buf"]
+    set buffer [odb::dbInst_create $block $port_master "${base}_port_buf"]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -132,8 +135,8 @@ foreach bterm [$block getBTerms] {
         [$buffer findITerm A] connect $net
         set stage_net $inner
         foreach stage {1 2} {
-            set delay [odb::dbInst_create $block $delay_master "[$bterm getName]_port_hold$stage"]
-            set next [odb::dbNet_create $block "[$bterm getName]_port_stage$stage"]
+            set delay [odb::dbInst_create $block $delay_master "${base}_port_hold$stage"]
+            set next [odb::dbNet_create $block "${base}_port_stage$stage"]
             [$delay findITerm A] connect $next
             [$delay findITerm Y] connect $stage_net
             lappend port_delays $delay
