@@ -7,10 +7,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 # M1 rails under every row, doubled on M2 so that the via stacks to the M5 straps land on full rails.
 # The supply pins are the M6 straps, which the top reaches from M7.
+# M5 straps stand 2.7 um apart, half the platform's pitch. At 5.4 um the playlist fed its current through
+# three straps, and rails cut short beside a macro halo ran up to 5 um to their only strap, which gave
+# 1.1 % of static drop against the partition's 1 %.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
