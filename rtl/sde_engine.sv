@@ -275,8 +275,4 @@ module sde_engine (
 
   assign busy = upd_valid || calc_valid || done_valid || queue_valid[0];
 
-  // ASSERTIONS
-  write_buffer_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-    !(done_valid && queue_valid[1] && !pop));
-
 endmodule

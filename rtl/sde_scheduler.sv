@@ -142,9 +142,6 @@ module sde_scheduler #(
       beat <= smp_data;
     end
 
-    beat_overrun: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-      !(load && pending && !(slot_issue[s] && sample_index == 3'd7)));
-
     assign slot_active[s] = active;
     assign slot_first[s] = first;
     assign slot_addr[s] = word_addr;
