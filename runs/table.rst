@@ -16,4 +16,6 @@ top-place-1  top         placement     4a991c5      +78.1    0        +14.2     
 ch-route-1   channel     final (GDS)   231ad7e      +25.9    0        +11.8     0      0           6,680, 150 x 140 um, 61.2%
 top-route-A  top         final (GDS)   69d6ce0      +23.0    0        -13.5     0      0           35,401 cells, 710 x 355 um
 top-route-1  top         final (GDS)   b6e7787      +73.5    0        +2.3      0      0           32,181 cells, 3,907 um2
+ch-route-2   channel     final (GDS)   61415a7      +32.4    0        +9.8      0      0           6,687, M5 straps at 2.7 um
+top-route-2  top         final (GDS)   61415a7      +36.8    0        -1.6      0      0           4,452, full scan
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================

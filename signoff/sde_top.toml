@@ -56,9 +56,40 @@ reason = "scan chains are stitched after placement; the RTL ties the top's own s
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_fabric_n"]
+from = ["rst_core_n"]
+to = ["u_rst_core.u_sync.stage_q"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through two-stage synchronizers"
+reason = "the core reset pin asserts at once and is released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_rst_fabric.u_sync.stage_q"]
+modes = ["func"]
+reason = "the fabric reset pin asserts at once and is released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode drives each domain's reset from its pin past the synchronizer, and the tester holds both pins through a shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.core_ack", "u_cdc.core_busy", "u_cdc.core_up", "u_reg.irq"]
+reason = "the register request, its acknowledge, the core's busy and out-of-reset levels and the interrupt level each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.req_addr", "u_cdc.req_write", "u_cdc.req_wdata"]
+to = ["u_cdc.c_addr", "u_cdc.c_write", "u_cdc.c_wdata"]
+reason = "the request's address, direction and data stay stable from before the request toggles until its acknowledge returns, and the core side captures them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.resp_data"]
+to = ["u_cdc.f_rdata"]
+reason = "the read data stays stable from before the acknowledge toggles, and the fabric side captures it on the synchronized acknowledge"
 
 # STRUCTURE
 [[allow]]
