@@ -11,6 +11,7 @@
     "rtl/sde_channel_regs.sv",
     "rtl/sde_channel.sv",
     "rtl/sde_sync.sv",
+    "rtl/sde_reset_bypass.sv",
     "rtl/sde_reset_sync.sv",
     "rtl/sde_station.sv",
     "rtl/sde_skid_station.sv",
@@ -43,7 +44,7 @@
     {
       "port": "rst_fabric_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {

@@ -86,8 +86,9 @@ Scan
 Each partition has eight scan chains, stitched by location after placement, with ``scan_in`` and
 ``scan_out`` on its pin edge. At the top, chain 8 c + k is chain k of channel c, and chains 64 to
 71 are the top's own. No chain mixes ``clk_core`` and ``clk_fabric`` flops. Shift mode runs both
-clocks at 10 ns with ``scan_en`` high. ``test_mode`` opens every clock gate and drives each reset
-from its pin, so the reset synchronizers do not stand in the way of capture.
+clocks at 10 ns with ``scan_en`` high. ``test_mode`` opens every clock gate and drives the core reset
+from its pin, so its synchronizer does not stand in the way of capture. The fabric reset has no
+synchronizer.
 
 The six-engine partition has 9,059 scan flops, so its chains hold 1,132 or 1,133 flops each, as the
 floorplan check counts them after stitching. The top's own 5,921 flops come to about 740 per top

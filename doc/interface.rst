@@ -201,7 +201,7 @@ Port                    Dir   Width  Edge     Clock, budget    Function
 ``clk_core``            in    1      south                     core clock from the PLL, 909 ps
 ``rst_core_n``          in    1      south    asynchronous     core reset, active low
 ``clk_fabric``          in    1      north                     fabric clock, 2.5 ns, asynchronous to clk_core
-``rst_fabric_n``        in    1      north    asynchronous     fabric reset, active low
+``rst_fabric_n``        in    1      north    fabric, 45%      AHB bus reset (HRESETn), active low
 ``smp_data``            in    1024   west     core, 40%        channel c in bits 128 c + 127 : 128 c
 ``smp_valid``           in    8      west     core, 40%        bit c for channel c
 ``smp_sos``             in    8      west     core, 40%        bit c for channel c
@@ -221,7 +221,7 @@ Port                    Dir   Width  Edge     Clock, budget    Function
 ``ahb_irq``             out   1      north    fabric, 45%      interrupt, active high level
 ``trig_in``             in    1      north    core, 35%        trigger, synchronous to clk_core
 ``scan_en``             in    1      south    shift mode       scan shift enable
-``test_mode``           in    1      south    shift mode       opens clock gates, bypasses reset synchronizers
+``test_mode``           in    1      south    shift mode       opens clock gates, bypasses the core reset synchronizer
 ``scan_in``             in    72     south    shift mode       chain 8 c + k to chain k of channel c, 64 to 71 top
 ``scan_out``            out   72     south    shift mode       as ``scan_in``
 ======================= ===== ====== ======== ================ ================================================
@@ -336,9 +336,16 @@ Resets at the top
 ``rst_core_n`` must be low for at least 32 cycles of ``clk_core``, and ``rst_fabric_n`` for at
 least 16 cycles of ``clk_fabric``, with both clocks running. The core length covers the fabric
 side's view of the reset, which withdraws any request in flight before the core side comes back,
-and the reset stations that carry it to the partitions. Each domain's logic leaves reset at the
-third rising edge of its clock after its pin rises, or at the fourth when the rise falls within the
-first synchronizer stage's setup and hold window. The partitions leave reset two edges later.
+and the reset stations that carry it to the partitions.
+
+``rst_core_n`` is asynchronous. The core logic leaves reset at the third rising edge of
+``clk_core`` after the pin rises, or at the fourth when the rise falls within the first
+synchronizer stage's setup and hold window. The partitions leave reset two edges later.
+
+``rst_fabric_n`` is the AHB bus reset (HRESETn). It may fall at any time and must rise on a
+rising edge of ``clk_fabric``, within the register port's input budget, as the bus master's own
+reset does. The fabric logic takes it without a synchronizer, so the port leaves reset on the same
+edge as the master.
 
 A core reset alone:
 
@@ -356,18 +363,15 @@ A core reset alone:
 
 A fabric reset alone:
 
-* From the second edge of ``clk_fabric`` after ``rst_fabric_n`` falls, the port is idle with
+* From the first edge of ``clk_fabric`` that samples ``rst_fabric_n`` low, the port is idle with
   ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY and ``ahb_hrdata`` 0, and ``ahb_irq`` is 0.
-* A transfer whose address phase is sampled at or before the edge at which the fabric logic leaves
-  reset is not taken. That is every transfer during the reset and those sampled at the first three
-  rising edges of ``clk_fabric`` after ``rst_fabric_n`` rises (four when the rise falls within the
-  first synchronizer stage's setup and hold window). Such a transfer has no effect, and its data
-  phase ends at once with OKAY and zero read data, so the master cannot tell it from a completed
-  transfer. This is a known weakness. The first transfer taken is the one sampled at the fourth edge
-  (the fifth), and software must keep the port idle until then.
+* While ``rst_fabric_n`` is low the master is in reset too and drives IDLE transfers, as the AHB
+  protocol requires, and the port takes no transfer.
+* The transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high
+  is taken, like any later one.
 * Replay, encoding, the timebase and the sequencer go on.
 * An access in flight is performed at most once, and its response is lost. The first access
   after the reset waits until the core side has finished it.
 
-Both resets together give both outcomes. In test mode each reset follows its pin without the
-synchronizers.
+Both resets together give both outcomes. In test mode the core reset follows its pin without the
+synchronizer.

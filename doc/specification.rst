@@ -241,18 +241,19 @@ stations, and every hop is kept under about 300 um of wire by the station positi
 Resets
 ~~~~~~
 
-Each domain's reset is asserted asynchronously at its pin, released through a two-stage
-synchronizer and distributed by one more register as a synchronous reset, because ASAP7 has no scan
-flop with an asynchronous reset. The core reset reaches each partition through two reset stations,
-and the partition registers it once at its port and once more for each unit. In test mode the
-synchronizers are bypassed and each reset follows its pin. The minimum lengths and the outcome of
-each reset alone are in the interface specification, Resets at the top.
+The core reset is asserted asynchronously at its pin, released through a two-stage synchronizer
+and distributed by one more register as a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. It reaches each partition through two reset stations, and the partition
+registers it once at its port and once more for each unit. In test mode the synchronizer is
+bypassed and the reset follows its pin. The bypass is a module of its own, which synthesis keeps
+whole, so that functional mode's case analysis on ``test_mode`` cuts the raw pin from the
+distributed reset.
 
-The AHB-Lite slave sits behind the fabric reset's synchronizer, so it takes no transfer until three
-edges of ``clk_fabric`` after ``rst_fabric_n`` rises. Until then it holds ``ahb_hreadyout`` high,
-as AHB-Lite requires of a slave in reset, so a master that starts a transfer too early sees it
-complete with OKAY although it had no effect. This is a known weakness. The interface
-specification, Resets at the top, gives the cycles that software must leave free.
+The fabric reset is the AHB bus reset. It rises on a ``clk_fabric`` edge, as the bus master's own
+reset does, and is timed as a register port input, so the fabric logic takes it without a
+synchronizer and the AHB-Lite slave leaves reset on the same edge as the master. A transfer
+sampled at that edge is taken. The minimum lengths and the outcome of each reset alone are in the
+interface specification, Resets at the top.
 
 Floorplan
 ---------
@@ -388,7 +389,7 @@ levels checks it (planned). If the top exceeds its share, the partition's share 
 shrink, since the sum has the margin.
 
 ``clk_fabric`` has its own small tree at the north end of the east strip. In shift mode both clocks
-run at 10 ns, ``test_mode`` opens every clock gate and bypasses the reset synchronizers, and no scan
+run at 10 ns, ``test_mode`` opens every clock gate and bypasses the core reset synchronizer, and no scan
 chain mixes the two clock domains.
 
 Power
@@ -454,3 +455,15 @@ The RTL is frozen at commit b1d5e4b, after the first routed layouts of both leve
 whole sign-off run at the partition and the bench runs at both levels. The frozen RTL builds the
 layouts of the runs ``ch-route-1`` and ``top-route-1``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, named in its commit message.
+
+Changes after the freeze:
+
+* Commit b0c2697 removed the engine's write-buffer and the scheduler's beat-overrun assertions,
+  which fired in gate-level runs from a random start before the unit's reset. The benches now bind
+  both properties from outside the RTL (Verification plan).
+* The fabric reset's synchronizer was removed, for review finding R-1. Behind it the slave answered
+  OKAY with zero data to every transfer sampled in the first three fabric edges after the reset, so
+  a master could not tell a lost write from a done one.
+* The core reset's test bypass became a kept module in the same change, because synthesis had
+  merged it into the reset logic, where the raw pin reached 969 core registers past the
+  synchronizer in functional mode.

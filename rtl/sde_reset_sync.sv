@@ -28,7 +28,14 @@ module sde_reset_sync (
     distribute_n <= release_n;
   end
 
-  // Scan tests drive the reset straight from the pin so that it stays controllable.
-  assign rst_n = test_mode ? rst_async_n : distribute_n;
+  // TEST BYPASS
+  // Scan tests drive the reset straight from the pin so that it stays controllable. Synthesis keeps
+  // the bypass whole, so that it is not merged into the logic that the reset feeds.
+  sde_reset_bypass u_bypass (
+    .test_mode  (test_mode),
+    .rst_pin_n  (rst_async_n),
+    .rst_sync_n (distribute_n),
+    .rst_n      (rst_n)
+  );
 
 endmodule

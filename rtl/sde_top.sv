@@ -39,7 +39,6 @@ module sde_top (
 );
 
   logic        rst_core_sync_n;
-  logic        rst_fabric_sync_n;
   logic [7:0]  rst_channel_n;
 
   logic        f_start;
@@ -95,6 +94,8 @@ module sde_top (
   logic [31:0]  ch_cfg_rdata [8];
 
   // RESETS
+  // The fabric reset is the AHB bus reset, released on a clk_fabric edge, so the fabric logic takes
+  // it as it stands and leaves reset on the same edge as the bus master.
   sde_reset_sync u_rst_core (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
@@ -102,17 +103,10 @@ module sde_top (
     .rst_n       (rst_core_sync_n)
   );
 
-  sde_reset_sync u_rst_fabric (
-    .clk         (clk_fabric),
-    .rst_async_n (rst_fabric_n),
-    .test_mode   (test_mode),
-    .rst_n       (rst_fabric_sync_n)
-  );
-
   // REGISTER PORT
   sde_ahb_slave u_ahb (
     .clk           (clk_fabric),
-    .rst_n         (rst_fabric_sync_n),
+    .rst_n         (rst_fabric_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -136,7 +130,7 @@ module sde_top (
 
   sde_reg_cdc u_cdc (
     .clk_fabric   (clk_fabric),
-    .rst_fabric_n (rst_fabric_sync_n),
+    .rst_fabric_n (rst_fabric_n),
     .f_start      (f_start),
     .f_addr       (f_addr),
     .f_write      (f_write),

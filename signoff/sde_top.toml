@@ -62,17 +62,10 @@ modes = ["func"]
 reason = "the core reset pin asserts at once and is released through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_fabric_n"]
-to = ["u_rst_fabric.u_sync.stage_q"]
-modes = ["func"]
-reason = "the fabric reset pin asserts at once and is released through a two-stage synchronizer"
-
-[[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
+from = ["rst_core_n"]
 modes = ["shift"]
-reason = "in shift mode test_mode drives each domain's reset from its pin past the synchronizer, and the tester holds both pins through a shift"
+reason = "in shift mode test_mode drives the core reset from its pin past the synchronizer, and the tester holds the pin through a shift"
 
 [[crossing]]
 scheme = "synchroniser"

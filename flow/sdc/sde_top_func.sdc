@@ -63,6 +63,11 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_in
 set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
 
+# The fabric reset is the bus reset, released on a clk_fabric edge with the master's logic, so
+# it is timed as a register port input.
+set_input_delay {*}$fabric_outside -max $ahb_budget [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
+
 # scan chains, south edge below each column
 set core_chain_numbers {}
 for {set chain 0} {$chain < 71} {incr chain} {
@@ -84,12 +89,11 @@ set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_ou
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[71]}]
 
 # RESETS
-# Both reset pins assert asynchronously and are released through two-stage synchronizers, so
-# they have no clock of their own. The bound keeps the assertion within one core cycle of the
+# The core reset pin asserts asynchronously and is released through a two-stage synchronizer, so
+# it has no clock of its own. The bound keeps the assertion within one core cycle of the
 # synchronizer stages, and a hold check has no meaning for a level that the synchronizer retimes.
-set reset_ports [get_ports {rst_core_n rst_fabric_n}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # CLOCK CROSSINGS
 # Fabric-to-core accesses hold their address and data stable while the request passes a

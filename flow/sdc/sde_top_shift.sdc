@@ -50,6 +50,8 @@ set_input_delay {*}$fabric_outside -max $port_budget $ahb_in
 set_input_delay {*}$fabric_outside -min 0 $ahb_in
 set_output_delay {*}$fabric_outside -max $port_budget $ahb_out
 set_output_delay {*}$fabric_outside -min 0 $ahb_out
+set_input_delay {*}$fabric_outside -max $port_budget [get_ports rst_fabric_n]
+set_input_delay {*}$fabric_outside -min 0 [get_ports rst_fabric_n]
 
 # scan chains
 # Chains 0 to 63 run through the channels on clk_core. The top's own chains 64 to 71 may
@@ -69,12 +71,11 @@ set_output_delay {*}$fabric_outside -max $port_budget -add_delay $scan_out_top
 set_output_delay {*}$fabric_outside -min 0 -add_delay $scan_out_top
 
 # RESETS
-# The reset pins have no clock of their own. With the synchronizers bypassed they reach the
-# reset distribution directly, and they are held steady through every shift, so they are bounded
-# to one shift period and carry no hold check.
-set reset_ports [get_ports {rst_core_n rst_fabric_n}]
-set_max_delay $shift_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# The core reset pin has no clock of its own. With its synchronizer bypassed it reaches the
+# reset distribution directly, and it is held steady through every shift, so it is bounded to one
+# shift period and carries no hold check. The fabric reset is a register port input here too.
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
 
 # CLOCK CROSSINGS
 # No chain mixes the two clocks, so the functional crossings carry no shift data. They keep the

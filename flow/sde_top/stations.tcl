@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^g_lane\\?\[(\d)\\?\]\.(?:g_far\.)?(u_[a-z_]+)\.} $name -> lane station]} {
         dict lappend stations "$lane $station" $inst
-    } elseif {[regexp {^(u_ahb|u_cdc|u_rst_fabric)\.} $name]} {
+    } elseif {[regexp {^(u_ahb|u_cdc)\.} $name]} {
         dict lappend units fabric $inst
     } elseif {[regexp {^(u_reg|u_timebase|u_seq|u_rst_core)\.} $name]} {
         dict lappend units core $inst

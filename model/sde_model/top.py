@@ -71,6 +71,11 @@ class Top:
         self.late = []
         self.fired = []
 
+    def fabric_reset(self):
+        """The AHB bus reset, released on a clk_fabric edge together with the master's. Registers
+        live in the core domain and keep their values, and the transfer sampled at the first edge
+        after the release is taken like any other, so the model has no state to change."""
+
     # TIMEBASE AND SEQUENCER
 
     def tick(self, cycles=1):

@@ -101,3 +101,12 @@ def test_irq_from_channel_flags():
     assert top.irq()
     top.write(0x1000 + 0x400 * 3 + 4 * 2, 0x1F)
     assert not top.irq()
+
+
+def test_fabric_reset_keeps_registers_and_takes_the_next_access():
+    top = Top(engines=6)
+    assert top.write(TRIG_MASK, 0x0F) == OKAY
+    top.fabric_reset()
+    assert top.read(TRIG_MASK) == (OKAY, 0x0F)
+    assert top.write(TRIG_MASK, 0x3C) == OKAY
+    assert top.read(TRIG_MASK) == (OKAY, 0x3C)
