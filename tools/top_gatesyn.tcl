@@ -24,6 +24,10 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The reset synchronizers' test bypass stays one module, so that func mode's case analysis on
+# test_mode cuts the raw reset pin from the distributed reset.
+set_keep_hierarchy -ports sde_reset_bypass
+
 read_rtl -top sde_top -blackbox sde_channel {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
