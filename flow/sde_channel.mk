@@ -17,8 +17,9 @@ include tools/flow.mk
 .PHONY: sde_channel-views sde_channel-views-run sde_channel-final-timing
 
 # STAGE INPUTS
-# The flow follows its own results only, so a stage whose settings or hooks are newer than its first
-# result is cleared with every later stage, and the next run starts there.
+# The flow follows its own results only, so a stage whose settings or hooks have changed in content
+# since its results were made is cleared with every later stage, and the next run starts there. A
+# stamp beside the results keeps the inputs' checksums of each stage.
 SDE_CHANNEL_FLOORPLAN_INPUTS = flow/sde_channel/config.mk flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
   flow/sde_channel/macros.tcl flow/sde_channel/regions.tcl flow/sde_channel/pdn.tcl
 SDE_CHANNEL_PLACE_INPUTS = flow/sde_channel/scan_stitch.tcl flow/sde_channel/place_repair.tcl
@@ -28,14 +29,13 @@ SDE_CHANNEL_ROUTE_INPUTS = flow/sde_channel/route_setup.tcl flow/sde_channel/rou
 sde_channel-stale: sde_channel-results
 	@restart() { \
 	  first=$(SDE_CHANNEL_RESULTS)/$$1; stage=$${1%%_*}; shift; \
-	  [ -e $$first ] || return 0; \
-	  for input in "$$@"; do \
-	    if [ $$input -nt $$first ]; then \
-	      echo "$$input is newer than $$(basename $$first): the layout restarts at stage $$stage"; \
-	      for later in 2 3 4 5 6; do [ $$later -lt $$stage ] || rm -f $(SDE_CHANNEL_RESULTS)/$${later}_*; done; \
-	      return 0; \
-	    fi; \
-	  done; \
+	  stamp=$(SDE_CHANNEL_RESULTS)/.inputs_$$stage.sha256; \
+	  sums=$$(sha256sum "$$@"); \
+	  if [ -e $$first ] && [ -e $$stamp ] && [ "$$sums" != "$$(cat $$stamp)" ]; then \
+	    echo "the inputs of stage $$stage changed: the layout restarts there"; \
+	    for later in 2 3 4 5 6; do [ $$later -lt $$stage ] || rm -f $(SDE_CHANNEL_RESULTS)/$${later}_*; done; \
+	  fi; \
+	  echo "$$sums" > $$stamp; \
 	}; \
 	restart 2_1_floorplan.odb $(SDE_CHANNEL_FLOORPLAN_INPUTS); \
 	restart 3_1_place_gp_skip_io.odb $(SDE_CHANNEL_PLACE_INPUTS); \
