@@ -116,3 +116,169 @@ Flat timing                      setup at the slow corner and hold at the slow a
 The Makefile builds every view from a clean checkout. At the time of writing both levels are
 synthesized and placed on their floorplans, and no layout has been signed off, so the clock, drop
 and timing figures above are budgets and estimates until the runs record measured ones.
+
+Hand-off package
+----------------
+
+``make handoff`` copies the views into ``build/handoff/``, one folder a level. ``make
+handoff-manifest`` then adds the clock tree and flat timing reports of ``make targets`` under
+``reports/`` and writes ``MANIFEST.tsv``, which lists every file with its level, corner and mode,
+the run and commit it came from, its size and its SHA-256 sum. The goal fails when a file below is
+missing, or when a report was made on other netlists or parasitics than those handed over. The run
+and commit of each layout are given as ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_COMMIT``,
+``HANDOFF_CHANNEL_RUN`` and ``HANDOFF_CHANNEL_COMMIT``. Left empty, they are taken from the last
+final row of that level in the runs table, which is right only once the run is recorded there. The
+SDC files carry the commit of the checkout that copied them.
+
+=============================================  ============  =================  ==========
+File                                           Level         Corner             Mode
+=============================================  ============  =================  ==========
+``sde_top/final.gds`` (partitions merged)      top           \-                 \-
+``sde_channel/final.gds``                      partition     \-                 \-
+``sde_channel/sde_channel.lef``                partition     \-                 \-
+``sde_channel/sde_channel_CORNER.lib``         partition     slow, typical,     \-
+                                                             fast
+``LEVEL/6_final.v`` (final, with scan)         both          \-                 \-
+``LEVEL/6_final.spef``                         both          \-                 \-
+``LEVEL/LEVEL_MODE.sdc``                       both          \-                 func, shift
+``reports/flat_clock_CORNER.txt``,             flat          slow, fast         func
+``reports/clock.txt``
+``reports/flat_timing_MODE_CORNER.txt`` and    flat          slow, fast         func, shift
+``.paths``, ``reports/flat_timing.txt``
+``reports/view_hold_MODE_fast.txt``            top, views    fast               func, shift
+=============================================  ============  =================  ==========
+
+Both reports read the final netlist of the top with the channel's final netlist and extracted
+parasitics at each of the eight placements, one session a corner (and a mode, for timing), from
+copies taken at the start so that a layout run in progress cannot mix two databases. Each report names the copies'
+sources and the commit that ran it.
+
+- The clock tree report gives the arrival and slew at the clock ports, at the input and output of
+  each trunk, H-tree, delay and tap buffer, and at each partition clock pin. It then gives the sinks
+  of each group (west port registers, east port registers, trigger path, top stations, partition
+  flops, bank and playlist RAM clock pins, clock gates) with their count, insertion and skew per
+  partition and across the hierarchy, for ``clk_core`` and ``clk_fabric``. Groups are found from the
+  netlist by the ports that registers serve and by instance names, and an empty group fails.
+- It also gives the spread of clock arrival at the port registers of every interface: the top's
+  west, east, trigger and register ports, the top registers that drive and take each partition's
+  pins, and each partition's own port registers. A spread over 30 ps fails, because every budget of
+  an interface counts from one mean arrival, which fits its registers only while they lie close
+  together.
+- The flat timing report gives WNS, TNS and failing endpoints per path group, and the worst setup
+  and hold path of each interface class, at SS and FF in both modes. For every partition pin it also
+  compares the hold that the top reads through the partition's fast timing view, as in its own
+  timing, with the flat hold, and prints the largest difference per placement.
+
+Port budget table
+~~~~~~~~~~~~~~~~~
+
+Every partition port has half the core period outside the partition, in both modes, with a minimum
+of 0. Each budget counts from the mean ``clk_core`` arrival over the partition's registers (the SDC
+takes the register nearest that mean as reference pin, leaving out RAMs and clock gates), and ends
+at the port registers below. In the flat design the top registers in the last column sit on the
+other side of the same hop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 9 9 24 20
+
+   * - Port group
+     - Ports
+     - Input
+     - Output
+     - Partition registers
+     - Top registers
+   * - Samples
+     - ``smp_data[127:0]``, ``smp_valid``, ``smp_sos`` in; ``smp_ready`` out
+     - 454.5 ps
+     - 454.5 ps
+     - ``smp_data_q``, ``smp_sos_q``, ``smp_accept_q``; ``smp_ready``
+     - the lane's ``u_smp_port`` (columns 0 and 1) or ``g_far.u_smp_station`` (columns 2 and 3)
+   * - Bitstream
+     - ``bs_data[15:0]``, ``bs_valid`` out
+     - \-
+     - 454.5 ps
+     - ``bs_data``, ``bs_valid``
+     - ``u_bs_station_a``
+   * - Trigger
+     - ``trig`` in
+     - 454.5 ps
+     - \-
+     - ``trig_q``
+     - ``u_trig_station_b``
+   * - Register bus
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]`` in; ``cfg_ack``,
+       ``cfg_rdata[31:0]`` out
+     - 454.5 ps
+     - 454.5 ps
+     - ``cfg_req_q``, ``cfg_write_q``, ``cfg_addr_q``, ``cfg_wdata_q[27:0]``; ``cfg_ack``,
+       ``cfg_rdata``
+     - ``u_cfg_station_b`` in, ``u_ret_station_a`` out
+   * - Reset
+     - ``rst_core_n`` in
+     - 454.5 ps
+     - \-
+     - ``rst_port_q``
+     - ``u_rst_station_b``
+   * - Scan
+     - ``scan_in[7:0]``, ``scan_en``, ``test_mode`` in; ``scan_out[7:0]`` out
+     - 454.5 ps
+     - 454.5 ps
+     - first and last flop of each chain; ``scan_en`` and ``test_mode`` reach every flop and clock
+       gate
+     - the top's scan port buffers, no station
+
+Bits 31:28 of ``cfg_wdata`` load no register in the partition, so those four pins are untimed.
+
+The top defines ``clk_core`` at its port with the same 909 ps period, 25 ps and 8 ps of uncertainty
+and 5% derates, and names no partition pin. Its own timing reads the partition pins through the
+timing views, and flat timing reads them through the partition's netlist. The top's ports have
+these budgets outside, each with a minimum of 0, counted from the mean arrival of the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 18 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - func
+     - shift
+   * - Samples (west)
+     - ``smp_data``, ``smp_valid``, ``smp_sos`` in; ``smp_ready`` out
+     - ``clk_core``
+     - 364 ps (40%)
+     - 4,000 ps
+   * - Bitstream (east)
+     - ``bs_data``, ``bs_valid`` out
+     - ``clk_core``
+     - 455 ps (50%)
+     - 4,000 ps
+   * - Trigger (north)
+     - ``trig_in`` in
+     - ``clk_core``
+     - 319 ps (35%)
+     - 4,000 ps
+   * - Register port (north)
+     - ``ahb_*`` and ``rst_fabric_n`` in; ``ahb_*`` out
+     - ``clk_fabric``
+     - 1,125 ps (45%)
+     - 4,000 ps
+   * - Scan chains 0 to 70
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 364 ps (40%)
+     - 4,000 ps
+   * - Scan chain 71
+     - ``scan_in[71]``, ``scan_out[71]``
+     - ``clk_fabric``
+     - 1,000 ps (40%)
+     - 4,000 ps
+
+In shift mode the top's chains 64 to 71 are timed against both clocks. ``rst_core_n`` has no budget:
+it is bounded to one period of its mode and carries no hold check.
+
+The bank and playlist RAMs have a typical timing view only, which our constraints derate by 10%
+early and late at every corner. Every figure that rests on them is therefore an estimate: the RAM
+clock pins' insertion delay, the partition skew that includes them, and every path into or out of
+a RAM.

@@ -12,20 +12,28 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_64x28.lib
 
 # NETLISTS
-# The partition's netlist gives the module that every channel instance of the top refers to.
-read_verilog $::env(FLAT_CHANNEL_NETLIST)
+# The partition's netlist gives the module that every channel instance of the top refers to. With
+# FLAT_CHANNEL_VIEW the partition is its timing view instead, as in the top's own timing.
+set ::channel_view [expr {[info exists ::env(FLAT_CHANNEL_VIEW)] ? $::env(FLAT_CHANNEL_VIEW) : ""}]
+if {$::channel_view ne ""} {
+  read_liberty $::channel_view
+} else {
+  read_verilog $::env(FLAT_CHANNEL_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier sde_top
 set channels [get_cells -filter "ref_name == sde_channel" *]
-puts "flat netlist: top $::env(FLAT_TOP_NETLIST), channel $::env(FLAT_CHANNEL_NETLIST)"
+puts "flat netlist: top $::env(FLAT_TOP_NETLIST), channel [expr {$::channel_view ne "" ? "view $::channel_view" : $::env(FLAT_CHANNEL_NETLIST)}]"
 puts "flat channels: [llength $channels] ([join [lmap cell $channels { get_full_name $cell }]])"
 
 # PARASITICS
 read_spef $::env(FLAT_TOP_SPEF)
-foreach cell $channels {
-  read_spef -path [get_full_name $cell] $::env(FLAT_CHANNEL_SPEF)
+if {$::channel_view eq ""} {
+  foreach cell $channels {
+    read_spef -path [get_full_name $cell] $::env(FLAT_CHANNEL_SPEF)
+  }
+  puts "parasitics: $::env(FLAT_PARASITICS), top $::env(FLAT_TOP_SPEF), channel $::env(FLAT_CHANNEL_SPEF) at every channel"
 }
-puts "parasitics: $::env(FLAT_PARASITICS), top $::env(FLAT_TOP_SPEF), channel $::env(FLAT_CHANNEL_SPEF) at every channel"
 
 # CLOCK PATHS
 # A clock sink counts as behind a built tree when a buffer or inverter of its own level lies on its
@@ -64,4 +72,17 @@ proc unbuffered_levels {sinks} {
     }
   }
   return $missing
+}
+
+# PROVENANCE
+# The checkout that ran the session, and the copied layout files with their sources.
+proc write_provenance {report} {
+  puts $report "commit [expr {[info exists ::env(FLAT_COMMIT)] ? $::env(FLAT_COMMIT) : "-"}]"
+  if {[info exists ::env(FLAT_SOURCES)]} {
+    set handle [open $::env(FLAT_SOURCES)]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "source *" $line]} { puts $report $line }
+    }
+    close $handle
+  }
 }

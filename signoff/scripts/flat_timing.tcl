@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] flat_load.tcl]
+source [file join [file dirname [info script]] interfaces.tcl]
 
 # CONSTRAINTS
 # The top's SDC names only ports, so it is read unchanged over the flat design. Once both levels have
@@ -28,18 +29,43 @@ puts $report "corner $corner"
 puts $report "sdc $::env(FLAT_SDC)"
 puts $report "netlists $::env(FLAT_TOP_NETLIST) $::env(FLAT_CHANNEL_NETLIST)"
 puts $report "parasitics $::env(FLAT_PARASITICS) $::env(FLAT_TOP_SPEF) $::env(FLAT_CHANNEL_SPEF)"
+write_provenance $report
 if {$::clock_tree_built} {
   puts $report "clocks propagated"
 } else {
   puts $report "clocks ideal, sinks without a tree of their level: $untreed"
 }
 puts $report "channels [llength $channels]"
+foreach clock {clk_core clk_fabric} {
+  puts $report [format "mean_arrival %s %.2f" $clock [mean_clock_arrival $clock]]
+}
 
 # SLACK
 puts $report [format "setup %.2f %.2f" [slack_ps max] [tns_ps max]]
 puts $report [format "hold %.2f %.2f" [slack_ps min] [tns_ps min]]
 
-# TOP STATIONS AND PARTITION PORT REGISTERS
+# PATH GROUPS
+# Worst slack, total negative slack and failing endpoints of each group, one path an endpoint.
+foreach path_delay {max min} {
+  foreach group [sta::path_group_names] {
+    set worst [find_timing_paths -path_delay $path_delay -path_group [list $group] -group_path_count 1]
+    if {![llength $worst]} {
+      puts $report "group $path_delay {$group} none"
+      continue
+    }
+    set failing [find_timing_paths -path_delay $path_delay -path_group [list $group] -slack_max 0.0 \
+      -group_path_count 1000000 -endpoint_path_count 1]
+    set total 0.0
+    foreach end $failing {
+      set total [expr {$total + [get_property $end slack]}]
+    }
+    puts $report [format "group %s {%s} %.2f %.2f %d" $path_delay $group [get_property [lindex $worst 0] slack] \
+      $total [llength $failing]]
+  }
+}
+
+# REGISTER SETS
+set channel_names [lmap cell $channels { get_full_name $cell }]
 set top_registers {}
 set channel_registers {}
 foreach cell [all_registers -cells] {
@@ -49,6 +75,71 @@ foreach cell [all_registers -cells] {
     lappend top_registers $cell
   }
 }
+foreach {interface directions} $::partition_interfaces {
+  lassign $directions inputs outputs
+  set into($interface) {}
+  set outof($interface) {}
+  foreach channel $channel_names {
+    lappend into($interface) {*}[inside [registers_from [partition_pins $channel $inputs]] $channel]
+    lappend outof($interface) {*}[inside [registers_to [partition_pins $channel $outputs]] $channel]
+  }
+}
+set partition_inputs [concat {*}[lmap {interface directions} $::partition_interfaces { set into($interface) }]]
+set partition_outputs [concat {*}[lmap {interface directions} $::partition_interfaces { set outof($interface) }]]
+set trigger_names [trigger_registers]
+
+# INTERFACE CLASSES
+# Each class is a start set and an end set; an empty one leaves that side open. Clocks stand for
+# the crossings.
+proc cells_named {names} {
+  if {![llength $names]} { return {} }
+  get_cells $names
+}
+# Paths end at the data pins, because scan chains also join these registers through SI.
+proc data_pins {names} {
+  if {![llength $names]} { return {} }
+  get_pins [lmap name $names { string cat $name /D }]
+}
+set classes [list \
+  west_inputs            [top_ports {smp_data[*] smp_valid[*] smp_sos[*]}] {} \
+  west_ready             {} [top_ports {smp_ready[*]}] \
+  stations_to_partitions $top_registers [data_pins $partition_inputs] \
+  partitions_to_stations [cells_named $partition_outputs] $top_registers \
+  partitions_to_east     [cells_named $outof(bitstream)] $top_registers \
+  east_outputs           {} [top_ports {bs_data[*] bs_valid[*]}] \
+  trigger_input          [top_ports trig_in] {} \
+  trigger_path           [cells_named $trigger_names] [data_pins [concat $trigger_names $into(trigger)]] \
+  register_bus_into      $top_registers [data_pins $into(register_bus)] \
+  register_bus_outof     [cells_named $outof(register_bus)] $top_registers \
+  register_port_inputs   [top_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}] {} \
+  register_port_outputs  {} [top_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}] \
+  fabric_to_core         [get_clocks clk_fabric] [get_clocks clk_core] \
+  core_to_fabric         [get_clocks clk_core] [get_clocks clk_fabric] \
+  scan_inputs            [top_ports {scan_in[*]}] {} \
+  scan_outputs           {} [top_ports {scan_out[*]}] \
+]
+set worst_ends [dict create]
+foreach {class from to} $classes {
+  set options {}
+  if {[llength $from]} { lappend options -from $from }
+  if {[llength $to]} { lappend options -to $to }
+  foreach path_delay {max min} {
+    set ends [find_timing_paths -path_delay $path_delay {*}$options -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      puts $report "class $class $path_delay none"
+      continue
+    }
+    set end [lindex $ends 0]
+    foreach other $ends {
+      if {[get_property $other slack] < [get_property $end slack]} { set end $other }
+    }
+    dict set worst_ends $class $path_delay $end
+    puts $report [format "class %s %s %.2f %s %s" $class $path_delay [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+
+# TOP STATIONS AND PARTITION PORT REGISTERS
 foreach {direction from to} [list into $top_registers $channel_registers outof $channel_registers $top_registers] {
   set worst [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1 -sort_by_slack]
   if {[llength $worst]} {
@@ -59,6 +150,7 @@ foreach {direction from to} [list into $top_registers $channel_registers outof $
     puts $report "boundary_hold $direction none"
   }
 }
+boundary_pin_holds $report $channel_names -through
 
 # ANNOTATION AND CONSTRAINT COVERAGE
 # Tie cells hold constants, so their nets need no parasitics.
@@ -91,6 +183,19 @@ close $report
 set details [file rootname $::env(FLAT_REPORT)].paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $details
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $details
-report_checks -path_delay min -from $top_registers -to $channel_registers -format full_clock_expanded -digits 1 >> $details
-report_checks -path_delay min -from $channel_registers -to $top_registers -format full_clock_expanded -digits 1 >> $details
+foreach {class from to} $classes {
+  foreach path_delay {max min} {
+    if {![dict exists $worst_ends $class $path_delay]} continue
+    set end [dict get $worst_ends $class $path_delay]
+    set options [list -to [get_property $end endpoint]]
+    if {[llength $from]} { lappend options -from $from }
+    with_output_to_variable text {
+      report_checks -path_delay $path_delay {*}$options -format full_clock_expanded -digits 1
+    }
+    set handle [open $details a]
+    puts $handle "==== $class $path_delay"
+    puts $handle $text
+    close $handle
+  }
+}
 puts "flat timing $::env(FLAT_MODE) $corner written to $::env(FLAT_REPORT)"

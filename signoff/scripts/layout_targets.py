@@ -19,7 +19,7 @@ DIE_SNAP_UM = 0.54
 
 # Fill, decap and tap cells carry no logic, so they count in no share of cells.
 PHYSICAL_ONLY = ("FILLER", "DECAP", "TAPCELL")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|.*_hold\d+)$")
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 
 

@@ -1,3 +1,6 @@
+import hashlib
+import os
+import re
 import shutil
 import subprocess
 import sys
@@ -52,31 +55,64 @@ def test_layout_fails_without_its_def(tmp_path):
 
 # CLOCK TREE
 
+def clock(*names):
+    return run("clock_targets.py", *(CASES / name for name in names))
+
+
 def test_clock_passes_on_plain_case():
-    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast.txt")
+    status, output = clock("clock_slow.txt", "clock_fast.txt")
     assert status == 0, output
+    assert "west port registers      top" in output
+    assert "clk_core_leaf_buf_0" in output
 
 
 def test_clock_fails_on_partition_skew_over_limit():
-    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast_skew_80ps.txt")
+    status, output = clock("clock_slow.txt", "clock_fast_skew_80ps.txt")
     assert status == 1
-    assert "FAIL  fast: skew inside u_ch1 80.0 ps" in output
+    assert "FAIL  fast: clk_core skew inside u_ch1 80.0 ps" in output
+
+
+def test_clock_fails_on_hierarchy_skew_over_limit():
+    status, output = clock("clock_slow_top_early_110ps.txt", "clock_fast.txt")
+    assert status == 1
+    assert "FAIL  slow: clk_core skew across the hierarchy 131.0 ps" in output
 
 
 def test_clock_fails_on_insertion_over_limit():
-    status, output = run("clock_targets.py", CASES / "clock_slow_late_740ps.txt", CASES / "clock_fast.txt")
+    status, output = clock("clock_slow_late_740ps.txt", "clock_fast.txt")
     assert status == 1
-    assert "FAIL  slow: insertion delay 740.0 ps" in output
+    assert "FAIL  slow: clk_core insertion delay 740.0 ps" in output
 
 
 def test_clock_fails_without_a_tree_in_a_partition():
-    status, output = run("clock_targets.py", CASES / "clock_slow.txt", CASES / "clock_fast_no_tree.txt")
+    status, output = clock("clock_slow.txt", "clock_fast_no_tree.txt")
     assert status == 1
     assert "no clock tree at u_ch1" in output
 
 
+def test_clock_fails_on_an_empty_group():
+    status, output = clock("clock_slow.txt", "clock_fast_no_playlist.txt")
+    assert status == 1
+    assert "FAIL  fast: playlist RAM clock pin in u_ch6: 0 sinks" in output
+
+
+def test_clock_fails_on_port_register_spread_over_limit():
+    status, output = clock("clock_slow.txt", "clock_fast_port_spread_35ps.txt")
+    assert status == 1
+    assert "FAIL  fast: u_ch2 samples port registers: spread 35.0 ps" in output
+
+
+def test_clock_fails_on_an_interface_without_registers(tmp_path):
+    cut = tmp_path / "clock_fast.txt"
+    lines = (CASES / "clock_fast.txt").read_text().splitlines()
+    cut.write_text("\n".join(line for line in lines if ":reset:top" not in line or "u_ch4" not in line) + "\n")
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", cut)
+    assert status == 1
+    assert "FAIL  fast: port registers listed for 83 of 84 interfaces, none for u_ch4:reset:top" in output
+
+
 def test_clock_fails_with_a_corner_missing():
-    status, output = run("clock_targets.py", CASES / "clock_fast.txt")
+    status, output = clock("clock_fast.txt")
     assert status == 1
     assert "FAIL  clock report at the slow corner" in output
 
@@ -91,36 +127,50 @@ def test_clock_fails_on_a_cut_report(tmp_path):
 
 # FLAT TIMING
 
-def timing_reports(tmp_path, replace=None):
+def timing_reports(tmp_path, replace=None, views=True):
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
-            source = f"timing_{mode}_{corner}"
-            if replace and (mode, corner) == ("func", "fast"):
-                source = replace
+            source = (replace or {}).get((mode, corner), f"timing_{mode}_{corner}")
             for suffix in (".txt", ".log"):
                 shutil.copy(CASES / (source + suffix), tmp_path / f"timing_{mode}_{corner}{suffix}")
-    return sorted(tmp_path.glob("*.txt"))
+    arguments = sorted(tmp_path.glob("timing_*.txt"))
+    if views:
+        for mode in ("func", "shift"):
+            shutil.copy(CASES / f"view_{mode}_fast.txt", tmp_path / f"view_{mode}_fast.txt")
+            arguments += ["--view", tmp_path / f"view_{mode}_fast.txt"]
+    return arguments
 
 
 def test_timing_passes_on_plain_case(tmp_path):
     status, output = run("flat_timing_check.py", *timing_reports(tmp_path))
     assert status == 0, output
+    assert "func   fast   u_ch2         3       32.0       31.0           4.0 u_ch2/smp_data[1]" in output
 
 
 def test_timing_fails_on_boundary_hold_at_fast_corner(tmp_path):
-    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_hold_minus_5ps"))
+    reports = timing_reports(tmp_path, {("func", "fast"): "timing_func_fast_hold_minus_5ps"})
+    status, output = run("flat_timing_check.py", *reports)
     assert status == 1
     assert "FAIL  func fast: worst hold from top stations to partition port registers -5.0 ps" in output
 
 
+def test_timing_fails_on_setup_of_a_path_group(tmp_path):
+    reports = timing_reports(tmp_path, {("func", "slow"): "timing_func_slow_setup_minus_47ps"})
+    status, output = run("flat_timing_check.py", *reports)
+    assert status == 1
+    assert "FAIL  func slow: setup of path group clk_core: 12 failing endpoints, WNS -46.9 ps" in output
+
+
 def test_timing_fails_when_the_sdc_warns_flat(tmp_path):
-    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_sdc_warning"))
+    reports = timing_reports(tmp_path, {("func", "fast"): "timing_func_fast_sdc_warning"})
+    status, output = run("flat_timing_check.py", *reports)
     assert status == 1
     assert "FAIL  func fast: the top's SDC reads flat without warnings (1)" in output
 
 
 def test_timing_fails_on_a_cut_report(tmp_path):
-    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, "timing_func_fast_truncated"))
+    reports = timing_reports(tmp_path, {("func", "fast"): "timing_func_fast_truncated"})
+    status, output = run("flat_timing_check.py", *reports)
     assert status == 2
     assert "incomplete report" in output
 
@@ -133,6 +183,30 @@ def test_timing_fails_without_the_session_log(tmp_path):
     assert "cannot read the session log" in output
 
 
+def test_timing_fails_on_an_interface_class_without_paths(tmp_path):
+    reports = timing_reports(tmp_path)
+    report = tmp_path / "timing_shift_fast.txt"
+    report.write_text(re.sub(r"class trigger_path min .*", "class trigger_path min none", report.read_text()))
+    status, output = run("flat_timing_check.py", *reports)
+    assert status == 1
+    assert "FAIL  shift fast: no timed path for trigger sequencer and stations to partitions, hold" in output
+
+
+def test_timing_fails_without_the_view_reports(tmp_path):
+    status, output = run("flat_timing_check.py", *timing_reports(tmp_path, views=False))
+    assert status == 1
+    assert "FAIL  report of mode func through the partition views at the fast corner" in output
+
+
+def test_timing_fails_on_a_placement_missing_in_the_view_report(tmp_path):
+    reports = timing_reports(tmp_path)
+    view = tmp_path / "view_func_fast.txt"
+    view.write_text("".join(line for line in view.read_text().splitlines(True) if " u_ch5/" not in line))
+    status, output = run("flat_timing_check.py", *reports)
+    assert status == 1
+    assert "FAIL  func fast: view and flat hold paired at 7 of 8 placements" in output
+
+
 def test_timing_signoff_refuses_estimates(tmp_path):
     reports = timing_reports(tmp_path)
     estimated = tmp_path / "timing_func_slow.txt"
@@ -140,3 +214,98 @@ def test_timing_signoff_refuses_estimates(tmp_path):
     status, output = run("flat_timing_check.py", "--signoff", *reports)
     assert status == 1
     assert "FAIL  func slow: extracted parasitics at every level" in output
+
+
+# LAYOUT SNAPSHOT
+
+def test_snapshot_copies_and_records_its_sources(tmp_path):
+    netlist = tmp_path / "top.v"
+    netlist.write_text("module sde_top; endmodule\n")
+    parasitics = tmp_path / "top.spef"
+    parasitics.write_text("*SPEF\n")
+    status, output = run("snapshot.py", "--into", tmp_path / "snap", "--level", "sde_top=sde_top.v,sde_top.spef",
+                         f"sde_top.v={netlist}", f"sde_top.spef={parasitics}")
+    assert status == 0, output
+    record = (tmp_path / "snap" / "source.txt").read_text()
+    assert f"source sde_top.v {netlist} 26 " in record
+    assert (tmp_path / "snap" / "sde_top.spef").read_text() == "*SPEF\n"
+
+
+def test_snapshot_refuses_files_of_different_runs(tmp_path):
+    netlist = tmp_path / "top.v"
+    netlist.write_text("module sde_top; endmodule\n")
+    parasitics = tmp_path / "top.spef"
+    parasitics.write_text("*SPEF\n")
+    os.utime(parasitics, (netlist.stat().st_mtime - 7200, netlist.stat().st_mtime - 7200))
+    status, output = run("snapshot.py", "--into", tmp_path / "snap", "--level", "sde_top=sde_top.v,sde_top.spef",
+                         f"sde_top.v={netlist}", f"sde_top.spef={parasitics}")
+    assert status == 1
+    assert "FAIL  snapshot: sde_top files are more than 900 s apart" in output
+
+
+# HAND-OFF MANIFEST
+
+RUNS_TABLE = """Runs
+====
+
+===========  ==========  ============  ===========  =======
+Run          Level       Stage         Commit       WNS
+===========  ==========  ============  ===========  =======
+ch-route-9   channel     final (GDS)   1111111      +30.0
+top-place-9  top         placement     2222222      +70.0
+top-route-9  top         final (GDS)   3333333      +35.0
+===========  ==========  ============  ===========  =======
+"""
+
+
+def handoff(tmp_path):
+    folder = tmp_path / "handoff"
+    names = ["sde_channel/final.gds", "sde_top/final.gds", "sde_channel/sde_channel.lef", "sde_channel/6_final.v",
+             "sde_top/6_final.v", "sde_channel/6_final.spef", "sde_top/6_final.spef",
+             "sde_channel/sde_channel_func.sdc", "sde_channel/sde_channel_shift.sdc", "sde_top/sde_top_func.sdc",
+             "sde_top/sde_top_shift.sdc", "reports/clock.txt", "reports/flat_timing.txt"]
+    names += [f"sde_channel/sde_channel_{corner}.lib" for corner in ("slow", "typical", "fast")]
+    names += [f"reports/flat_clock_{corner}.txt" for corner in ("slow", "fast")]
+    names += [f"reports/flat_timing_{mode}_{corner}.{suffix}" for mode in ("func", "shift")
+              for corner in ("slow", "fast") for suffix in ("txt", "paths")]
+    names += [f"reports/view_hold_{mode}_fast.txt" for mode in ("func", "shift")]
+    for name in names:
+        (folder / name).parent.mkdir(parents=True, exist_ok=True)
+        (folder / name).write_text(f"{name}\n")
+    netlist = hashlib.sha256(b"sde_top/6_final.v\n").hexdigest()
+    for name in names:
+        if name.startswith("reports/flat_") and name.endswith(".txt"):
+            (folder / name).write_text(f"commit 4444444\nsource sde_top.v top.v 18 1800000000 {netlist}\n")
+    runs = tmp_path / "table.rst"
+    runs.write_text(RUNS_TABLE)
+    return folder, runs
+
+
+def test_manifest_lists_every_file_with_its_run(tmp_path):
+    folder, runs = handoff(tmp_path)
+    status, output = run("handoff_manifest.py", "--handoff", folder, "--runs", runs)
+    assert status == 0, output
+    rows = [line.split("\t") for line in (folder / "MANIFEST.tsv").read_text().splitlines()]
+    assert rows[0] == ["file", "level", "corner", "mode", "run", "commit", "bytes", "sha256"]
+    assert len(rows) == 29
+    assert ["sde_top/final.gds", "sde_top", "-", "-", "top-route-9", "3333333"] == rows[2][:6]
+    assert ["sde_channel/sde_channel_typical.lib", "sde_channel", "typical", "-", "ch-route-9", "1111111"] in \
+        [row[:6] for row in rows]
+    assert ["reports/flat_timing_shift_slow.txt", "flat", "slow", "shift", "flat on top-route-9 and ch-route-9",
+            "4444444"] in [row[:6] for row in rows]
+
+
+def test_manifest_fails_on_a_missing_view(tmp_path):
+    folder, runs = handoff(tmp_path)
+    (folder / "sde_channel" / "sde_channel_typical.lib").unlink()
+    status, output = run("handoff_manifest.py", "--handoff", folder, "--runs", runs)
+    assert status == 1
+    assert "FAIL  missing sde_channel/sde_channel_typical.lib" in output
+
+
+def test_manifest_fails_on_reports_of_another_layout(tmp_path):
+    folder, runs = handoff(tmp_path)
+    (folder / "sde_top" / "6_final.v").write_text("module sde_top; endmodule\n")
+    status, output = run("handoff_manifest.py", "--handoff", folder, "--runs", runs)
+    assert status == 1
+    assert "FAIL  reports/flat_clock_fast.txt was made on another sde_top/6_final.v" in output
