@@ -11,6 +11,7 @@ TARGETS_CHANNEL_RESULTS = build/sde_channel/flow/results/asap7/sde_channel/base
 TARGETS_TOP_DEF ?= $(firstword $(wildcard build/sde_top/final.def build/sde_top/3_6_place_repair_timing.def))
 TARGETS_CHANNEL_DEF ?= $(firstword $(wildcard build/sde_channel/final.def build/sde_channel/3_place.def))
 TARGETS_PARTITION_LEF ?= build/sde_top/views/sde_channel.lef
+TARGETS_PARTITION_VIEWS ?= build/sde_top/views
 TARGETS_TOP_NETLIST ?= $(wildcard $(TARGETS_TOP_RESULTS)/6_final.v)
 TARGETS_TOP_SPEF ?= $(wildcard $(TARGETS_TOP_RESULTS)/6_final.spef)
 TARGETS_CHANNEL_NETLIST ?= $(wildcard $(TARGETS_CHANNEL_RESULTS)/6_final.v)
@@ -29,14 +30,28 @@ TARGETS_FLAT_CHANNEL_SPEF = $(or $(TARGETS_CHANNEL_SPEF),$(TARGETS_ESTIMATES)/sd
 TARGETS_PARASITICS = $(if $(and $(TARGETS_TOP_SPEF),$(TARGETS_CHANNEL_SPEF)),extracted,estimated) \
   (top $(if $(TARGETS_TOP_SPEF),extracted,estimated from placement), \
   channel $(if $(TARGETS_CHANNEL_SPEF),extracted,estimated from placement))
-TARGETS_FLAT_ENV = FLAT_TOP_NETLIST=$(TARGETS_FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(TARGETS_FLAT_TOP_SPEF) \
-  FLAT_CHANNEL_NETLIST=$(TARGETS_FLAT_CHANNEL_NETLIST) FLAT_CHANNEL_SPEF=$(TARGETS_FLAT_CHANNEL_SPEF) \
-  FLAT_PARASITICS="$(strip $(TARGETS_PARASITICS))"
+
+# SNAPSHOT
+# Other runs rewrite the layouts while these checks run, so every session reads copies taken once,
+# and each report names their sources.
+TARGETS_SNAP = $(TARGETS_BUILD)/snap
+TARGETS_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),+local)
+TARGETS_FLAT_ENV = FLAT_TOP_NETLIST=$(TARGETS_SNAP)/sde_top.v FLAT_TOP_SPEF=$(TARGETS_SNAP)/sde_top.spef \
+  FLAT_CHANNEL_NETLIST=$(TARGETS_SNAP)/sde_channel.v FLAT_CHANNEL_SPEF=$(TARGETS_SNAP)/sde_channel.spef \
+  FLAT_PARASITICS="$$(cat $(TARGETS_SNAP)/parasitics.txt)" FLAT_SOURCES=$(TARGETS_SNAP)/source.txt FLAT_COMMIT=$(TARGETS_COMMIT)
+
+TARGETS_MODES = func shift
+TARGETS_CORNERS = slow fast
+TARGETS_TIMING_REPORTS = $(foreach mode,$(TARGETS_MODES),$(foreach corner,$(TARGETS_CORNERS),\
+  $(TARGETS_BUILD)/flat_timing_$(mode)_$(corner).txt))
+TARGETS_VIEW_REPORTS = $(foreach mode,$(TARGETS_MODES),$(TARGETS_BUILD)/view_hold_$(mode)_fast.txt)
+TARGETS_CLOCK_REPORTS = $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_BUILD)/flat_clock_$(corner).txt)
 
 # sign-off runs also require extracted parasitics and built trees
 TARGETS_STRICT ?=
 
-.PHONY: targets targets-signoff targets-estimates targets-flat-timing targets-clock targets-layout targets-test
+.PHONY: targets targets-signoff targets-estimates targets-snapshot targets-flat-timing targets-clock targets-layout \
+  targets-test
 
 targets-estimates:
 	mkdir -p $(TARGETS_ESTIMATES)
@@ -55,29 +70,49 @@ targets-estimates:
 	  { tail -5 $(TARGETS_ESTIMATES)/sde_channel.log; exit 1; }; \
 	fi
 
+# With TARGETS_SNAP_KEEP set, an existing snapshot is used as it is, whatever the layouts are now.
+targets-snapshot: $(if $(TARGETS_SNAP_KEEP),,targets-estimates)
+	@if [ -n "$(TARGETS_SNAP_KEEP)" ] && [ -f $(TARGETS_SNAP)/source.txt ]; then \
+	  echo "using the layouts copied in $(TARGETS_SNAP)"; exit 0; fi; \
+	$(TARGETS_PYTHON) signoff/scripts/snapshot.py --into $(TARGETS_SNAP) \
+	  --level sde_top=sde_top.v,sde_top.spef --level sde_channel=sde_channel.v,sde_channel.spef \
+	  sde_top.v=$(TARGETS_FLAT_TOP_NETLIST) sde_top.spef=$(TARGETS_FLAT_TOP_SPEF) \
+	  sde_channel.v=$(TARGETS_FLAT_CHANNEL_NETLIST) sde_channel.spef=$(TARGETS_FLAT_CHANNEL_SPEF) \
+	  $(foreach corner,$(TARGETS_CORNERS),sde_channel_$(corner).lib=$(TARGETS_PARTITION_VIEWS)/sde_channel_$(corner).lib) && \
+	echo "$(strip $(TARGETS_PARASITICS))" > $(TARGETS_SNAP)/parasitics.txt
+
 # FLAT TIMING
-# One session a mode and corner; each report keeps its session log beside it for the SDC check.
-targets-flat-timing: targets-estimates
-	rm -f $(TARGETS_BUILD)/flat_timing_*
-	for mode in func shift; do for corner in slow fast; do \
-	  $(TARGETS_FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=flow/sdc/sde_top_$$mode.sdc \
-	  FLAT_REPORT=$(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.txt \
-	  $(TARGETS_RUN) signoff/scripts/flat_timing.tcl > $(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log 2>&1 || \
-	  { tail -5 $(TARGETS_BUILD)/flat_timing_$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	$(TARGETS_PYTHON) signoff/scripts/flat_timing_check.py $(TARGETS_STRICT) $(TARGETS_BUILD)/flat_timing_*.txt \
-	  > $(TARGETS_BUILD)/flat_timing.txt; status=$$?; cat $(TARGETS_BUILD)/flat_timing.txt; exit $$status
+# One session a mode and corner, each report with its session log beside it for the SDC check. The
+# same top is then timed through the partition's fast view, for the hold that the top alone sees.
+$(TARGETS_BUILD)/flat_timing_%.txt: targets-snapshot
+	rm -f $(basename $@).*
+	$(TARGETS_FLAT_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_SDC=flow/sdc/sde_top_$(word 1,$(subst _, ,$*)).sdc FLAT_REPORT=$@ \
+	  $(TARGETS_RUN) signoff/scripts/flat_timing.tcl > $(basename $@).log 2>&1 || \
+	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
+
+$(TARGETS_BUILD)/view_hold_%.txt: targets-snapshot
+	rm -f $(basename $@).*
+	$(TARGETS_FLAT_ENV) FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_SDC=flow/sdc/sde_top_$(word 1,$(subst _, ,$*)).sdc FLAT_REPORT=$@ \
+	  FLAT_CHANNEL_VIEW=$(TARGETS_SNAP)/sde_channel_$(word 2,$(subst _, ,$*)).lib \
+	  $(TARGETS_RUN) signoff/scripts/view_hold.tcl > $(basename $@).log 2>&1 || \
+	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
+
+targets-flat-timing: $(TARGETS_TIMING_REPORTS) $(TARGETS_VIEW_REPORTS)
+	$(TARGETS_PYTHON) signoff/scripts/flat_timing_check.py $(TARGETS_STRICT) $(TARGETS_TIMING_REPORTS) \
+	  $(addprefix --view ,$(TARGETS_VIEW_REPORTS)) > $(TARGETS_BUILD)/flat_timing.txt; \
+	  status=$$?; cat $(TARGETS_BUILD)/flat_timing.txt; exit $$status
 
 # CLOCK TREE
-targets-clock: targets-estimates
-	rm -f $(TARGETS_BUILD)/flat_clock_*
-	for corner in slow fast; do \
-	  $(TARGETS_FLAT_ENV) FLAT_CORNER=$$corner FLAT_SDC=flow/sdc/sde_top_func.sdc \
-	  FLAT_REPORT=$(TARGETS_BUILD)/flat_clock_$$corner.txt \
-	  $(TARGETS_RUN) signoff/scripts/flat_clock.tcl > $(TARGETS_BUILD)/flat_clock_$$corner.log 2>&1 || \
-	  { tail -5 $(TARGETS_BUILD)/flat_clock_$$corner.log; exit 1; }; \
-	done
-	$(TARGETS_PYTHON) signoff/scripts/clock_targets.py $(TARGETS_STRICT) $(TARGETS_BUILD)/flat_clock_*.txt \
+$(TARGETS_BUILD)/flat_clock_%.txt: targets-snapshot
+	rm -f $(basename $@).*
+	$(TARGETS_FLAT_ENV) FLAT_CORNER=$* FLAT_SDC=flow/sdc/sde_top_func.sdc FLAT_REPORT=$@ \
+	  $(TARGETS_RUN) signoff/scripts/flat_clock.tcl > $(basename $@).log 2>&1 || \
+	  { tail -5 $(basename $@).log; rm -f $@; exit 1; }
+
+targets-clock: $(TARGETS_CLOCK_REPORTS)
+	$(TARGETS_PYTHON) signoff/scripts/clock_targets.py $(TARGETS_STRICT) $(TARGETS_CLOCK_REPORTS) \
 	  > $(TARGETS_BUILD)/clock.txt; status=$$?; cat $(TARGETS_BUILD)/clock.txt; exit $$status
 
 # AREA, VT AND OUTLINE
@@ -87,11 +122,13 @@ targets-layout:
 	  $(addprefix --lef ,$(TARGETS_CELL_LEFS)) > $(TARGETS_BUILD)/layout.txt; status=$$?; \
 	  cat $(TARGETS_BUILD)/layout.txt; exit $$status
 
-# Every target runs, and the goal fails if any of them did.
+# Every target runs, and the goal fails if any of them did. The layouts are copied once, so that the
+# clock and timing reports read the same ones even while a layout run rewrites them.
 targets:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) targets-snapshot
 	status=0; \
 	for goal in targets-layout targets-flat-timing targets-clock; do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$goal || status=1; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$goal TARGETS_SNAP_KEEP=1 || status=1; \
 	done; \
 	exit $$status
 
