@@ -19,7 +19,7 @@ TOP_PARTITION_DB ?= $(lastword $(wildcard $(addprefix $(TOP_PARTITION_RESULTS)/,
 TOP_CORNERS := slow typical fast
 
 .PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing \
-	sde_top-cts sde_top-route sde_top-final sde_top-clock-report
+	sde_top-cts sde_top-route sde_top-final sde_top-eco sde_top-hold-gap sde_top-clock-report sde_top-pictures
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_FUNC_SDC) $(TOP_SYNTH_SCRIPT) $(wildcard $(TOP_VIEWS)/sde_channel_slow.lib)
@@ -120,9 +120,50 @@ sde_top-route:
 
 sde_top-final:
 	$(TOP_ORFS_CALL) finish
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_top-eco
 	TOP_STAGE_DB=$(TOP_RESULTS)/6_final.odb TOP_STAGE_DEF=$(TOP_BUILD)/final.def \
 		$(TOP_PNR_RUN) flow/sde_top/write_def.tcl > $(TOP_BUILD)/final.def.log 2>&1
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# HOLD ECO
+# The last hold misses are repaired on the routed layout with its extracted parasitics, at FF alone,
+# with the margin that covers the gap between the flow's timer and sign-off's (TOP_ECO_HOLD_MARGIN in
+# ps). The repaired layout takes the routed layout's place, and the flow's final stage runs again for
+# its parasitics, reports and GDS. The ECO's log and figures stay in $(TOP_BUILD)/eco.
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+sde_top-eco:
+	rm -rf $(TOP_BUILD)/eco
+	mkdir -p $(TOP_BUILD)/eco
+	ECO_DB_IN=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef TOP_VIEWS=$(TOP_VIEWS) \
+	ECO_LAYER_RC=flow/sde_top/layer_rc.tcl ECO_SDCS="flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc" \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_THREADS=$(TOP_THREADS) ECO_DRC_REPORT=$(TOP_BUILD)/eco/drc.rpt \
+	ECO_FILL_CELLS="$(TOP_FILL_CELLS)" ECO_DB_OUT=$(TOP_BUILD)/eco/eco.odb ECO_DEF_OUT=$(TOP_BUILD)/eco/eco.def \
+		$(TOP_PNR_RUN) flow/sde_top/eco.tcl > $(TOP_BUILD)/eco/eco.log 2>&1
+	@grep -h "^before\|^eco:\|RSZ-0032\|DRT-0199" $(TOP_BUILD)/eco/eco.log | tail -8
+	@if [ -s $(TOP_BUILD)/eco/drc.rpt ]; then echo "hold ECO: the router left violations"; exit 1; fi
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/eco/5_route_before_eco.odb
+	cp $(TOP_BUILD)/eco/eco.odb $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS_CALL) finish
+
+# HOLD GAP
+# The flow's hold slack at FF against sign-off's on the same routed layout, over the worst endpoints of
+# each mode. TOP_GAP_SIGNOFF is the out folder of a sign-off run of the slack check on this layout.
+TOP_GAP_SIGNOFF ?= build/signoff/sde_top
+TOP_GAP_COUNT ?= 200
+
+sde_top-hold-gap:
+	mkdir -p $(TOP_BUILD)/gap
+	for mode in func shift; do \
+		HOLD_DB=$(TOP_RESULTS)/6_final.odb HOLD_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_SDC=flow/sdc/sde_top_$$mode.sdc \
+		TOP_VIEWS=$(TOP_VIEWS) HOLD_COUNT=$(TOP_GAP_COUNT) HOLD_REPORT=$(TOP_BUILD)/gap/flow_hold_$$mode.tsv \
+			$(TOP_PNR_RUN) flow/sde_top/hold_endpoints.tcl > $(TOP_BUILD)/gap/hold_endpoints_$$mode.log 2>&1 || exit 1; \
+		python3 flow/hold_gap.py --label $$mode --flow $(TOP_BUILD)/gap/flow_hold_$$mode.tsv \
+			--signoff $(TOP_GAP_SIGNOFF)/timing/$$mode/FF/sta.tsv || exit 1; \
+	done
 
 # CLOCK REPORT
 # Insertion delay to the partition pins and to the top registers of each tap, with extracted wires,
@@ -135,3 +176,14 @@ sde_top-clock-report:
 			flow/sde_top/report_clock.tcl > $(TOP_BUILD)/clock_$$corner.txt 2>&1 || exit 1; \
 		grep -E "^(partition|top registers|skew)" $(TOP_BUILD)/clock_$$corner.txt; \
 	done
+
+# PICTURES OF THE ROUTED TOP
+# The merged layout with the partitions' contents and the designed clock drawn over it (KLayout), and
+# the designed clock alone over the floorplan (OpenROAD, offscreen).
+sde_top-pictures:
+	mkdir -p runs/images
+	klayout -zz -r flow/images/merged_image.py -rd gds=$(TOP_BUILD)/final.gds -rd def=$(TOP_BUILD)/final.def \
+		-rd png=runs/images/sde_top_merged.png -rd width=1000 > $(TOP_BUILD)/merged_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen CLOCK_IMAGE_DEF=$(TOP_BUILD)/final.def CLOCK_IMAGE_LEFS=$(TOP_VIEWS)/sde_channel.lef \
+	CLOCK_IMAGE_PNG=$(CURDIR)/runs/images/sde_top_clock.png \
+		openroad -no_init -exit flow/images/clock_image.tcl > $(TOP_BUILD)/clock_image.log 2>&1

@@ -85,11 +85,11 @@ export TOP_CLOCK_REPORT = $(TOP_BUILD)/clock_report.txt
 export TOP_VIEWS
 
 # TIMING REPAIR
-# Hold is repaired with 20 ps in hand at both corners. Sign-off read hold on the west sample inputs,
-# whose budget gives no hold time outside, up to 18 ps worse than the flow's two-corner session, and
-# each picosecond of margin costs a buffer on many of those 1,040 inputs.
+# Hold is repaired with 10 ps in hand at both corners. On the routed layout the flow's timer read
+# hold up to 7.7 ps better than sign-off's over the worst 400 endpoints at FF (runs/ records the
+# gap), and the hold ECO on the routed layout repairs what is left with the same margin.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE

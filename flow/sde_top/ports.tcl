@@ -161,7 +161,48 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added: $added"
 
+# WEST SAMPLE DATA
+# Each smp_data input reaches its lane's port and skid registers through one mux, with a hold
+# budget of 0 outside. Repair would pad every such register at its D pin, which also delays the
+# smp_valid enable that reaches the same pin and binds setup at SS. Two hold buffers behind the
+# port's input buffer serve both registers of the bit and leave the enable alone.
+set west_delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_R]
+set west_delays {}
+foreach bterm [$block getBTerms] {
+    if {![string match {smp_data*} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set port_side [lindex [$net getITerms] 0]
+    if {[llength [$net getITerms]] != 1 || ![is_buffer [$port_side getInst]] || [[$port_side getMTerm] getName] ne "A"} {
+        error "west sample port [$bterm getName] does not end at one input buffer"
+    }
+    set source [[[$port_side getInst] findITerm Y] getNet]
+    set base [string map {"\[" "_" "\]" ""} [$bterm getName]]
+    set loads [$source getITerms]
+    set stage_net $source
+    lassign [[$port_side getInst] getLocation] x y
+    foreach stage {1 2} {
+        set delay [odb::dbInst_create $block $west_delay_master "${base}_west_hold$stage"]
+        set next [odb::dbNet_create $block "${base}_west_stage$stage"]
+        [$delay findITerm A] connect $stage_net
+        [$delay findITerm Y] connect $next
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend west_delays [$delay getName]
+        set stage_net $next
+    }
+    foreach iterm $loads {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $stage_net
+    }
+}
+puts "west sample inputs with hold buffers: [expr {[llength $west_delays] / 2}]"
+
 detailed_placement
+foreach name $west_delays {
+    set_dont_touch [get_cells $name]
+}
 foreach name $keep_nets {
     set_dont_touch [get_nets $name]
 }
