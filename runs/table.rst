@@ -18,4 +18,7 @@ top-route-A  top         final (GDS)   69d6ce0      +23.0    0        -13.5     
 top-route-1  top         final (GDS)   b6e7787      +73.5    0        +2.3      0      0           32,181 cells, 3,907 um2
 ch-route-2   channel     final (GDS)   61415a7      +32.4    0        +9.8      0      0           6,687, M5 straps at 2.7 um
 top-route-2  top         final (GDS)   61415a7      +36.8    0        -1.6      0      0           4,452, full scan
+top-route-3  top         final (GDS)   3d0f3a4      -44.0    -121     +17.5     0      0           kept bypass; FF-only hold ECO
+top-route-4  top         final (GDS)   1ae0486      -46.2    -279     +15.9     0      0           kit-cell bypass; SS+FF ECO
+top-route-5  top         final (GDS)   c49d013      +25.0    0        +10.3     0      0           west sample hold buffers
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
