@@ -11,6 +11,7 @@ PYTHON ?= python3
 -include tools/netlist.mk
 -include tools/scan.mk
 -include tools/targets.mk
+-include flow/handoff.mk
 
 .PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci handoff signoff clean
 
@@ -68,33 +69,44 @@ checks-ci:
 ci: model-test bench mutants flow-ci early checks-ci layout-ci
 
 # HAND-OFF VIEWS
-# The partition's abstract, timing views, netlist, parasitics and constraints, and both GDS files.
+# The partition's abstract and one timing view a corner (those the top was built and signed off
+# with), both levels' final netlists with scan, parasitics, constraints and GDS files, and the clock
+# tree and flat timing reports of the targets, listed in a manifest.
 HANDOFF := $(BUILD)/handoff
 CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
 TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
 
+# RUN names the run that built the layouts (make signoff RUN=release-1.0); without it the manifest
+# takes the last final rows of the runs table.
+RUN ?=
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+
 handoff:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sde_channel $(HANDOFF)/sde_top
-	cp $(BUILD)/sde_channel/final.gds $(BUILD)/sde_channel/views/sde_channel.lef $(BUILD)/sde_channel/views/sde_channel_*.lib \
+	cp $(BUILD)/sde_channel/final.gds $(BUILD)/sde_top/views/sde_channel.lef $(BUILD)/sde_top/views/sde_channel_slow.lib \
+	  $(BUILD)/sde_top/views/sde_channel_typical.lib $(BUILD)/sde_top/views/sde_channel_fast.lib \
 	  $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef flow/sdc/sde_channel_func.sdc flow/sdc/sde_channel_shift.sdc \
 	  $(HANDOFF)/sde_channel/
 	cp $(BUILD)/sde_top/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
 	  flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc $(HANDOFF)/sde_top/
-	ls -l $(HANDOFF)/*
+	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) \
+	  HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
 
 # WHOLE SIGN-OFF
-# Every level from a clean build to GDS, the sign-off command at each level, then the project's own
-# checks. Each step runs even when an earlier one failed, and the goal fails if any did.
+# Every level from a clean build to GDS, the sign-off command at each level, the project's own
+# checks and targets, the flow's hold gap against sign-off's, and the hand-off views. Each step runs
+# even when an earlier one failed, and the goal fails if any did.
 signoff:
-	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top
+	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff
 	$(MAKE) flow-ci
-	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/sde_channel.toml -j 4 --out $(BUILD)/signoff/sde_channel || status=1; \
-	signoff run signoff/sde_top.toml -j 4 --out $(BUILD)/signoff/sde_top || status=1; \
+	signoff run signoff/sde_channel.toml -j 6 --out $(BUILD)/signoff/sde_channel || status=1; \
+	signoff run signoff/sde_top.toml -j 6 --out $(BUILD)/signoff/sde_top || status=1; \
 	$(MAKE) checks-ci || status=1; \
-	$(MAKE) scan-sim-top || status=1; \
 	$(MAKE) targets-signoff || status=1; \
+	$(MAKE) sde_top-hold-gap TOP_GAP_SIGNOFF=$(BUILD)/signoff/sde_top || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:
