@@ -47,6 +47,13 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# The fabric reset is the AHB bus reset, released on a clk_fabric edge and budgeted as the register
+# port's inputs.
+[[timing.port]]
+name = ["rst_fabric_n"]
+modes = ["func"]
+input_pct = [0, 45]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

@@ -309,3 +309,67 @@ def test_manifest_fails_on_reports_of_another_layout(tmp_path):
     status, output = run("handoff_manifest.py", "--handoff", folder, "--runs", runs)
     assert status == 1
     assert "FAIL  reports/flat_clock_fast.txt was made on another sde_top/6_final.v" in output
+
+
+# PARTITION SUPPLY DROP
+
+def write_grid(folder):
+    """One 20 x 20 um partition with two straps a rail, one M7, M8 and M9 strap a rail above it."""
+    lines = ["VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;",
+             "VIAS 3 ;",
+             "    - via6_7_544_288_4_7_78_78 + VIARULE M7_M6 + ROWCOL 4 7 ;",
+             "    - via7_8_544_1600_21_7_78_78 + VIARULE M8_M7 + ROWCOL 21 7 ;",
+             "    - via8_9_1600_1600_14_14_114_114 + VIARULE M9_M8 + ROWCOL 14 14 ;",
+             "END VIAS",
+             "COMPONENTS 1 ;", "    - u_ch0 sde_channel + FIXED ( 0 0 ) N ;", "END COMPONENTS",
+             "SPECIALNETS 2 ;"]
+    for net, shift in (("VDD", 0), ("VSS", 2000)):
+        x7a, x7b, y8, x9 = 5000 + shift, 15000 + shift, 10000 + shift, 10000 + shift
+        lines.append(f"    - {net} ( PIN {net} ) + USE POWER")
+        lines.append(f"      + ROUTED M7 544 + SHAPE STRIPE ( {x7a} 0 ) ( {x7a} 20000 )")
+        lines.append(f"      NEW M7 544 + SHAPE STRIPE ( {x7b} 0 ) ( {x7b} 20000 )")
+        lines.append(f"      NEW M8 1600 + SHAPE STRIPE ( 0 {y8} ) ( 20000 {y8} )")
+        lines.append(f"      NEW M9 1600 + SHAPE STRIPE ( {x9} 0 ) ( {x9} 20000 )")
+        for x in (x7a, x7b):
+            for y in (5000 + shift, 15000 + shift):
+                lines.append(f"      NEW M6 0 + SHAPE STRIPE ( {x} {y} ) via6_7_544_288_4_7_78_78")
+            lines.append(f"      NEW M7 0 + SHAPE STRIPE ( {x} {y8} ) via7_8_544_1600_21_7_78_78")
+        lines.append(f"      NEW M8 0 + SHAPE STRIPE ( {x9} {y8} ) via8_9_1600_1600_14_14_114_114 ;")
+    lines += ["END SPECIALNETS", "END DESIGN"]
+    (folder / "top.def").write_text("\n".join(lines) + "\n")
+    pins = []
+    for net, shift in (("VDD", 0.0), ("VSS", 2.0)):
+        pins += [f"  PIN {net}", "    USE POWER ;", "    PORT", "      LAYER M6 ;"]
+        for y in (5.0 + shift, 15.0 + shift):
+            pins.append(f"        RECT 1.0 {y - 0.144:.3f} 19.0 {y + 0.144:.3f} ;")
+        pins += ["    END", f"  END {net}"]
+    (folder / "part.lef").write_text("\n".join(["MACRO sde_channel", "  SIZE 20 BY 20 ;", *pins,
+                                                "END sde_channel", ""]))
+
+
+def partition_ir(folder, power_mw):
+    return run("partition_ir.py", "--def", folder / "top.def", "--lef", folder / "part.lef",
+               "--power-mw", power_mw)
+
+
+def test_partition_ir_passes_at_low_power(tmp_path):
+    write_grid(tmp_path)
+    status, output = partition_ir(tmp_path, 5)
+    assert status == 0, output
+    assert "PARTITION DROP PASS" in output
+
+
+def test_partition_ir_fails_at_high_power(tmp_path):
+    write_grid(tmp_path)
+    status, output = partition_ir(tmp_path, 400)
+    assert status == 1
+    assert "FAIL  u_ch0 VDD" in output
+
+
+def test_partition_ir_fails_without_a_rail(tmp_path):
+    write_grid(tmp_path)
+    text = (tmp_path / "part.lef").read_text()
+    (tmp_path / "part.lef").write_text(text.replace("PIN VSS", "PIN VSSX").replace("END VSS", "END VSSX"))
+    status, output = partition_ir(tmp_path, 5)
+    assert status == 1
+    assert "FAIL  VSS" in output
