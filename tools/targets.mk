@@ -50,6 +50,8 @@ TARGETS_CLOCK_REPORTS = $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_BUILD)/fla
 # sign-off runs also require extracted parasitics and built trees
 TARGETS_STRICT ?=
 
+
+.PHONY: targets-ir
 .PHONY: targets targets-signoff targets-estimates targets-snapshot targets-flat-timing targets-clock targets-layout \
   targets-test
 
@@ -124,10 +126,23 @@ targets-layout:
 
 # Every target runs, and the goal fails if any of them did. The layouts are copied once, so that the
 # clock and timing reports read the same ones even while a layout run rewrites them.
+# PARTITION SUPPLY DROP
+# The top's grid at the partitions' pins, each partition's current (its own run's power, from
+# runs/signoff.csv) drawn evenly along its pin straps.
+TARGETS_CHANNEL_POWER_MW = $(shell awk -F, '$$1 == "sde_channel" && $$2 == "power_mw" {print $$3}' runs/signoff.csv 2>/dev/null)
+
+targets-ir:
+	mkdir -p $(TARGETS_BUILD)
+	@if [ -z "$(TARGETS_CHANNEL_POWER_MW)" ]; then echo "FAIL  runs/signoff.csv has no power_mw for sde_channel"; exit 1; fi
+	OMP_NUM_THREADS=$(TARGETS_THREADS) OPENBLAS_NUM_THREADS=$(TARGETS_THREADS) \
+	$(TARGETS_PYTHON) signoff/scripts/partition_ir.py --def $(TARGETS_TOP_DEF) --lef $(TARGETS_PARTITION_LEF) \
+	  --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
+	  cat $(TARGETS_BUILD)/partition_ir.txt; exit $$status
+
 targets:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) targets-snapshot
 	status=0; \
-	for goal in targets-layout targets-flat-timing targets-clock; do \
+	for goal in targets-layout targets-flat-timing targets-clock targets-ir; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$goal TARGETS_SNAP_KEEP=1 || status=1; \
 	done; \
 	exit $$status
