@@ -10,6 +10,7 @@ PYTHON ?= python3
 -include tools/checks.mk
 -include tools/netlist.mk
 -include tools/scan.mk
+-include tools/bench.mk
 -include tools/targets.mk
 -include flow/handoff.mk
 
@@ -65,6 +66,7 @@ checks-ci:
 	$(MAKE) eqcheck-top EQCHECK_TOP_NETLIST=$(BUILD)/sde_top/last.v
 	$(MAKE) reset-sim-channel reset-sim-top
 	$(MAKE) scan-sim-channel scan-sim-top
+	$(MAKE) bench-assertions bench-assertions-fail
 
 ci: model-test bench mutants flow-ci early checks-ci layout-ci
 

@@ -63,7 +63,8 @@
       "+test=sequencer +seed=2",
       "+test=registers +seed=3",
       "+test=resets +seed=4",
-      "+test=reset_sweep +seed=5"
+      "+test=reset_sweep +seed=5",
+      "+test=port_resets +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

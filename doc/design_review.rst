@@ -141,3 +141,66 @@ Second review of the plan
      - medium
      - The list ends after entry 63 even without an entry of length 0, during the prefetch too.
      - Channel playlist run and the replay case of 64 entries.
+
+Review of the first full pass
+-----------------------------
+
+A review of the first full pass (commit a231fcb) found six cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-1
+     - The AHB port answers OKAY with zero data to every transfer sampled during a fabric reset
+       and at the first three fabric edges after ``rst_fabric_n`` rises. A write to TRIG_MASK at
+       the first edge gets OKAY and is lost.
+     - high
+     - ``rst_fabric_n`` is the AHB bus reset, released on a ``clk_fabric`` edge and timed as a
+       register port input. The fabric logic takes it without a synchronizer and leaves reset on
+       the master's edge. Core-side accesses get ERROR until the core is seen out of reset.
+     - Top port_resets run (an access at the first edge after each reset, resets at their minimum
+       length in every fabric cycle of a transfer, both resets in either order), which fails on the
+       RTL of a231fcb; model test of the fabric reset.
+   * - R-2
+     - Commit b0c2697 removed the engine's write-buffer overflow and the scheduler's beat-overrun
+       assertions.
+     - medium
+     - Both are bound from outside the RTL (``tb/sde_unit_assertions.sv``) and armed once the unit
+       has seen its reset for 16 edges, so runs from a random start do not fire them. The sign-off
+       bench refuses a bind into the design, so they run in ``make bench-assertions``.
+     - Every run of both benches with the properties bound (``make bench-assertions``); a patched
+       RTL copy whose engine never pops, and one whose slot takes a beat early, make each fire
+       (``make bench-assertions-fail``).
+   * - R-3
+     - With mutant seed 2 the top bench catches 23 of 30.
+     - medium
+     - Survivors 14, 18 and 28 are now caught by the registers and resets runs. Survivors 4, 7,
+       13 and 20 cannot be caught by any run (Verification plan, Mutants).
+     - Mutant runs: 26 of 30 with seed 2, 29 of 30 with the default draw, 20 of 20 in control.
+   * - R-4
+     - Port budgets count from the mean clock arrival of their interface, and nothing checks that
+       the port registers lie within 30 ps of it.
+     - medium
+     - The flat clock report gives the spread of clock arrival at the port registers of every
+       interface at both levels, SS and FF, and fails over 30 ps.
+     - ``make targets`` (flat clock). On ``top-route-5`` the widest is 22.1 ps, the west sample
+       port registers at SS.
+   * - R-5
+     - The top reads hold at the station and partition port registers through the partition's
+       views, and the difference to flat hold is not known.
+     - low
+     - Flat timing reports it for every placement. It is at most 3.7 ps (``u_ch4``), and the
+       partition keeps 9.8 ps of hold at FF.
+     - ``make targets`` (flat timing, view hold).
+   * - R-6
+     - The README picture shows the partitions as empty abstracts.
+     - low
+     - The README shows the merged layout with the partitions' contents and the designed clock
+       drawn over it, and runs/ has a picture of the designed clock tree.
+     - ``make sde_top-pictures``.

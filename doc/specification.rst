@@ -459,8 +459,9 @@ reason from a report, a review or a failing test, named in its commit message.
 Changes after the freeze:
 
 * Commit b0c2697 removed the engine's write-buffer and the scheduler's beat-overrun assertions,
-  which fired in gate-level runs from a random start before the unit's reset. The benches now bind
-  both properties from outside the RTL (Verification plan).
+  which fired in gate-level runs from a random start before the unit's reset. Both properties are
+  now bound from outside the RTL and run on every run of both benches in the simulator
+  (Verification plan, Unit assertions), since the sign-off bench refuses a bind into the design.
 * The fabric reset's synchronizer was removed, for review finding R-1. Behind it the slave answered
   OKAY with zero data to every transfer sampled in the first three fabric edges after the reset, so
   a master could not tell a lost write from a done one.

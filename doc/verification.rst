@@ -5,7 +5,7 @@ We verify the design against the Timbales-SDE interface specification with two s
 testbenches, one for the partition and one for the top, and against the reference model in
 ``model/sde_model``. Each bench drives only the ports, checks every output against its own model
 of the rules, and ends with BENCH PASS or BENCH FAIL. A run is one plusargs entry of a bench. The
-channel has eight runs and the top six, all within the sign-off command's time budget.
+channel has eight runs and the top seven, all within the sign-off command's time budget.
 
 Reference model and cases
 -------------------------
@@ -62,16 +62,36 @@ Bench               Run              Content
                                      and ``trig_in`` together, TRIG_MASK, STOP in mid-replay
 ``sde_top_tb``      registers        the top register map, sizes and alignment, error responses,
                                      channel windows, flags and counters through IRQ_STATUS,
-                                     timebase snapshots, pipelined, unselected and IDLE transfers
+                                     timebase snapshots, pipelined, unselected and IDLE transfers,
+                                     full-scale square waves on every slot of every channel with
+                                     OVERLOADS, FLAGS.OVERLOAD and IRQ_STATUS checked and every word
+                                     replayed
 ``sde_top_tb``      resets           a fabric reset with a read in flight and a write offered during
                                      the reset, a core reset in mid-traffic with a read in flight,
-                                     both resets together, accesses from the first cycle after each
+                                     both resets together, accesses from the first cycle after each,
+                                     the resets in test mode and one word per slot encoded there
 ``sde_top_tb``      reset_sweep      a core reset at every core cycle of a channel read and write,
                                      a fabric reset at every fabric cycle of a channel write and read
+``sde_top_tb``      port_resets      every response of the register port judged across resets of
+                                     minimum length in mid-traffic: a fabric reset at every fabric
+                                     cycle of a channel write and read, four core resets with an
+                                     access in flight, both resets ending in either order, each
+                                     followed by accesses from the first fabric edge after it ends
 =================== ================ ==============================================================
 
 The top bench moves the phase of ``clk_fabric`` with its seed, so the crossings meet the core
-edges at different points in different runs.
+edges at different points in different runs. It releases ``rst_fabric_n`` 200 ps after a rising
+edge of ``clk_fabric``, as it drives the AHB inputs, and asserts ``rst_core_n`` in the low phase of
+``clk_core``, because an assertion in the time step of a rising edge races the bench's edge count.
+
+The port_resets run keeps, for TRIG_MASK and the PL_INDEX of channel 7, the set of values that the
+register can hold. After a core reset that is its reset value. An OKAY write sets it to the written
+value, an ERROR write adds the written value, because a write that ends with ERROR may have taken
+effect, and an OKAY read must return one of the values and then fixes it. ID must always read its
+value with OKAY. A core-side access must end with ERROR while ``rst_core_n`` is low and the port has
+shown it, and with OKAY while the core domain is up. Across the end of a core reset it may end with
+ERROR until the first one ends with OKAY, and never after that. Each group of accesses ends with a
+read-back of both registers, which shows an OKAY write that was dropped.
 
 Rules and the runs that cover them
 ----------------------------------
@@ -87,7 +107,8 @@ Encoded words equal the model, bit for bit                      channel workload
 Framing errors and dropped beats                                channel framing, random, top
                                                                 registers
 Descriptor clears the held sample and loop state                channel framing, model tests
-Saturation and OVERLOADS                                        channel framing, saturation
+Saturation and OVERLOADS                                        channel framing, saturation, top
+                                                                registers
 Replay order, repeats, wrap and list end after entry 63         channel playlist
 Arming of lists of one to three words, empty list               channel playlist, trigger
 Trigger while idle, prefetching, armed or playing               channel trigger, top arm_trigger
@@ -104,10 +125,109 @@ Sequencer timing, late entries, overflow, flush                 top sequencer
 Register port, error responses, read-only and write-only        top registers
 registers
 Interrupt and the lag of the IRQ_STATUS channel bits            top registers, resets
-Core reset alone, fabric reset alone, both                      top resets
-Transfers not taken after the fabric reset                      top resets, reset_sweep
-Resets in each cycle of a transfer between the clocks           top reset_sweep
+Core reset alone, fabric reset alone, both                      top resets, port_resets
+Transfer sampled at the first edge after the fabric reset       top port_resets, resets,
+                                                                reset_sweep
+ERROR for core-side accesses until the core is seen up          top port_resets, resets
+Resets in each cycle of a transfer between the clocks           top reset_sweep, port_resets
+Test mode opens every clock gate                                top resets
 =============================================================== ===================================
+
+Unit assertions
+---------------
+
+Two properties watch the units whose limits the benches cannot see at the ports. They are bound
+into the RTL from ``tb/sde_unit_assertions.sv``.
+
+================================ ==============================================================
+Property                         Rule
+================================ ==============================================================
+``write_buffer_overflow``        an engine never completes a word while both write buffer
+(``sde_engine``)                 entries are full and none leaves
+``beat_overrun``                 a beat loads into a slot only in the cycle that issues the last
+(``sde_scheduler``, every slot)  sample of the slot's previous beat, or later
+================================ ==============================================================
+
+A property is armed once its unit has seen ``rst_n`` low for 16 edges in a row, more than any reset
+path has registers. A random start state in the reset path can therefore not arm it, which matters
+for the gate-level runs of the top, where the partitions are simulated as their RTL from a random
+start. Both the simulator and Verilator accept the file.
+
+The sign-off command refuses a bench that binds into the design (its bench/inside rule), so the
+file is not in the benches' file lists. ``make bench-assertions`` runs every run of both benches
+with the file bound in, and passes only if each ends with BENCH PASS and no property fails.
+``make bench-assertions-fail`` copies ``rtl/`` under ``build/checks/bench``, applies one fault with
+sed, runs the channel contention run on the copy and passes only if the expected property fires:
+
+========================================= ======================= =================================
+Fault                                     Property                Result
+========================================= ======================= =================================
+the engine never pops its write buffer    write_buffer_overflow   the run fails, the property fires
+(``pop`` tied to 0)                                               1,100 times
+a slot takes its next beat with four      beat_overrun            the run fails, the property fires
+samples left (``slot_free`` thresholds 4                          4,416 times
+and 5 in place of 6 and 7)
+========================================= ======================= =================================
+
+Dropping a single pop, when a word completes in the cycle that the crossbar takes the head, does not
+overflow the buffer. No run of either bench ever puts a second word into an engine's write buffer,
+so the buffer's second entry is not exercised by the benches.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control logic, and the top
+bench must catch 26 and 14 of them. With seed 2 it caught 23 of 30 before the tests below. Their
+numbers are those of the draw at the time; the present RTL draws the same mutants, with the
+first-step clip as 19, the OVERLOADS bit as 29 and the arbitration mask as 21.
+
+======= ======================================================= =============================================
+Mutant  Change                                                  Test that catches it
+======= ======================================================= =============================================
+14      clock gate test pin stuck at 0 on the sub-slot 0 gate   resets: one word per slot encoded in test
+        of engine 4, channel 6                                  mode must differ from the reference on every
+                                                                sub-slot, because test mode opens every gate
+18      first-step clip of one candidate not counted, engine    registers: full-scale square waves of half
+        4, channel 0                                            periods 6, 8, 9 and 10 saturate every slot in
+                                                                a first step alone with either first bit, and
+                                                                OVERLOADS must equal the model's count
+28      OVERLOADS increment loses bit 4, channel 5              registers: the same square waves count about
+                                                                2,000 overloads on every channel
+4       positive saturation value of x1 in the second step      survives, see below
+        is 0, engine 4, channel 1
+7       timebase carry into bits 32 to 47 taken from the        survives, see below
+        wrong segment
+13      core-side capture of the request fields in every        survives, see below
+        cycle
+20      round-robin mask of one bank never updated, channel 4   survives, see below
+======= ======================================================= =============================================
+
+The four that survive change nothing that a run within the time budget, or any input that the
+specification allows, can show:
+
+* 4: x1 never reaches its rail. A search over full-scale, zero and half-scale inputs that drives
+  x1 as high as it can from reset reaches 204,404 against the rail of 1,048,575, so the saturated
+  value is never used.
+* 7: the wrong carry shows only when the timebase passes 2^32, after 3.9 s of ``clk_core``.
+* 13: the request fields change only at ``f_start``, which waits until the core side is idle
+  again, so capturing them in every cycle captures the same values.
+* 20: without the mask the bank arbiter gives fixed priority. The order of two engines' writes to
+  one bank is free, and the load (three writes per 16 cycles on eight banks) never starves an
+  engine long enough to fill its write buffer.
+
+=========== ============= ================
+Draw        All (bar 26)  Control (bar 14)
+=========== ============= ================
+seed 2      26 of 30      20 of 20
+default     29 of 30      20 of 20
+=========== ============= ================
+
+In the default draw one mutant is proved equivalent, and the one survivor inverts a bit of the
+second write buffer entry of an engine, which no run fills (Unit assertions). Seed 2 meets its bar
+with no mutant to spare, because the four survivors above cannot be caught. Coverage of the same
+runs is 98.8% of lines and 98.3% of branches. The lines not reached include the x1 saturation, the
+second write buffer entry and the port's ERROR from the ISSUE state when the core domain goes down
+while an access waits for the crossing.
 
 Other checks
 ------------
@@ -133,6 +253,8 @@ Our own checks cover what the sign-off command does not. The first four run in `
 * Flat timing across both levels, and the insertion, skew, SLVT share and hold buffer figures, by
   our own scripts on the routed layouts. Planned.
 * Coverage and mutants by the sign-off command, mutants from the first landing whose benches pass.
+* Both benches with the unit assertions bound in, and each assertion seen to fail on a faulty copy
+  of the RTL (``make bench-assertions`` and ``make bench-assertions-fail``, Unit assertions).
 
 Status
 ------
@@ -140,6 +262,19 @@ Status
 Both benches are written. The channel runs pass under the sign-off command, and the channel
 workload run measured
 11.905 encoded bits per cycle against the ideal 12 (ratio 0.992) and 16 replayed bits per cycle.
-The top bench does not pass every run yet, so none of its figures is recorded. The scan shift
+The seven top runs pass under the sign-off command in 22.3 s of simulation together, against the
+limit of 40 s, with 11.863 encoded bits per cycle against the ideal 12, 16 replayed bits per cycle
+and a trigger latency of 9 cycles on every channel. They also pass from zero, all-ones and random
+start states with the unit assertions bound in.
+
+The port_resets run was written against the fabric reset as the AHB bus reset before the RTL
+took it without a synchronizer. On the RTL before that change it failed at the first fabric
+reset::
+
+    fabric reset 0 cycles into a read: access 1, read TRIG_MASK gives OKAY with 00000000,
+    expected 0000008f (the write of access 0 completed with OKAY)
+
+The write sampled at the first edge after the reset had been answered OKAY and dropped. The run
+passes on the present RTL, and 12 seeds of it were run without a failure. The scan shift
 simulation, flat timing and the clock figures wait for routed layouts. The runs table records each
 run as it is made.
