@@ -1,10 +1,10 @@
 # Equivalence and four-state reset checks of both levels (eqcheck, poppy)
 include tools/eqcheck/eqcheck.mk
 
-# four states from x; the kit's model of the clock gate cell, which the RTL instantiates
+# four states from x; the kit's models of the cells that the RTL instantiates (clock gates, reset bypass)
 RESET_STDCELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-RESET_CELL_MODELS = $(RESET_STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RESET_SIM = poppy sim --seed 1 -v $(RESET_CELL_MODELS) --top
+RESET_CELL_MODELS = $(wildcard $(RESET_STDCELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+RESET_SIM = poppy sim --seed 1 $(addprefix -v ,$(RESET_CELL_MODELS)) --top
 
 # The kit has cell models for RVT only, so netlists get copies renamed for LVT and SLVT.
 RESET_CELL_COPIES := build/checks/reset/cells
