@@ -75,10 +75,17 @@ Power
 
 The partition's static drop is held to 1% of the supply inside its own grid, and the top grid to
 2%, so the two add to the limit of 3% per rail. The top's M7 straps cross the partition's M6
-supply pins and join them to the M8 and M9 mesh. The mesh is fed from a bump array on M9 at a
-90 um pitch for each of VDD and VSS, derived from the partition's power density in the
-specification, Power. The macro powers used for the drop (3.5 mW per bank, 0.8 mW for the
+supply pins and join them to the M8 and M9 mesh. The M9 straps (1.6 um wide, 21.6 um apart, 33 for each of VDD and VSS) are the top's supply
+pins, and the drop is judged with the supply held along them, where the bump array lands.
+The macro powers used for the drop (3.5 mW per bank, 0.8 mW for the
 playlist) are estimates.
+
+At the top, the sign-off drop check draws each partition's current (76.98 mW, its own run's
+power) from one node at the partition's centre and reads about 4%, which no partition draws. The
+project's own solve of the top's M6 to M9 network, with the current drawn evenly along the
+partition's pin straps (``make targets-ir``), reads 1.74% at most on ``top-route-5``; the worst
+place is the north edge of a north-row partition, beyond the last M8 strap. The RAMs have a
+typical view only, so every timing and power figure that rests on them is an estimate.
 
 Scan
 ----
@@ -94,29 +101,6 @@ The six-engine partition has 9,059 scan flops, so its chains hold 1,132 or 1,133
 floorplan check counts them after stitching. The top's own 5,921 flops come to about 740 per top
 chain. Loading the longest chain therefore takes about 11.3 us of shift.
 
-Hand-off views
---------------
-
-================================ ==================================================================
-View                             Content
-================================ ==================================================================
-GDS                              ``sde_top`` with the eight partitions merged
-LEF                              the partition abstract, and the top's own
-Liberty                          the partition at the slow and the fast corner
-Netlist                          the final Verilog netlist of each level
-SPEF                             extracted parasitics of each level
-SDC                              the constraints of each level, one file per mode (``func``,
-                                 ``shift``)
-Clock tree report                insertion delay and skew from the root to every flop and macro
-                                 clock pin, flat across both levels
-Flat timing                      setup at the slow corner and hold at the slow and fast corners,
-                                 with extracted parasitics of both levels
-================================ ==================================================================
-
-The Makefile builds every view from a clean checkout. At the time of writing both levels are
-synthesized and placed on their floorplans, and no layout has been signed off, so the clock, drop
-and timing figures above are budgets and estimates until the runs record measured ones.
-
 Hand-off package
 ----------------
 
@@ -124,10 +108,10 @@ Hand-off package
 handoff-manifest`` then adds the clock tree and flat timing reports of ``make targets`` under
 ``reports/`` and writes ``MANIFEST.tsv``, which lists every file with its level, corner and mode,
 the run and commit it came from, its size and its SHA-256 sum. The goal fails when a file below is
-missing, or when a report was made on other netlists or parasitics than those handed over. The run
-and commit of each layout are given as ``HANDOFF_TOP_RUN``, ``HANDOFF_TOP_COMMIT``,
-``HANDOFF_CHANNEL_RUN`` and ``HANDOFF_CHANNEL_COMMIT``. Left empty, they are taken from the last
-final row of that level in the runs table, which is right only once the run is recorded there. The
+missing, or when a report was made on other netlists or parasitics than those handed over. ``make
+signoff RUN=NAME`` names the run and takes the checkout's commit for both levels. Left empty, they
+are taken from the last final row of that level in the runs table, which is right only once the
+run is recorded there. The
 SDC files carry the commit of the checkout that copied them.
 
 =============================================  ============  =================  ==========
