@@ -78,6 +78,9 @@ HANDOFF := $(BUILD)/handoff
 CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
 TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
 
+# SIGNOFF_FLAGS go to both whole runs (--record writes their figures to runs/signoff.csv).
+SIGNOFF_FLAGS ?=
+
 # RUN names the run that built the layouts (make signoff RUN=release-1.0); without it the manifest
 # takes the last final rows of the runs table.
 RUN ?=
@@ -103,8 +106,8 @@ signoff:
 	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff
 	$(MAKE) flow-ci
 	status=0; \
-	signoff run signoff/sde_channel.toml -j 6 --out $(BUILD)/signoff/sde_channel || status=1; \
-	signoff run signoff/sde_top.toml -j 6 --out $(BUILD)/signoff/sde_top || status=1; \
+	signoff run signoff/sde_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
+	signoff run signoff/sde_top.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top || status=1; \
 	$(MAKE) checks-ci || status=1; \
 	$(MAKE) targets-signoff || status=1; \
 	$(MAKE) sde_top-hold-gap TOP_GAP_SIGNOFF=$(BUILD)/signoff/sde_top || status=1; \

@@ -206,3 +206,11 @@ foreach name $west_delays {
 foreach name $keep_nets {
     set_dont_touch [get_nets $name]
 }
+
+# SETUP AFTER THE PORT CELLS
+# The west hold buffers crowd the port registers' rows, and legalizing them moved the smp_valid
+# enable's buffers far enough that setup at SS missed by 8.8 ps before the tree. The placement
+# repair ran before these cells existed, so setup is repaired once more here, with the flow's 5 ps.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+detailed_placement
