@@ -92,3 +92,15 @@ Both rows were removed. The whole sign-off run of this layout is recorded separa
 
 The designed part of ``clk_core`` on ``top-route-5``: the trunk from the south pin beside the PLL
 keep-out, the H-tree along the spine and the leaves to the partition pins and tap chains.
+
+Placed slack gate and top-route-6
+---------------------------------
+
+The clean rebuild of the release candidate (commit 5f51680) stopped at the flow's placed slack
+gate, which ``make`` had not run on these layouts: before the tree, ``g_lane[1].u_smp_port.skid_valid``
+missed setup at SS by 8.8 ps. Legalizing the 2,048 west hold buffers, which the port hook adds after
+the placement repair, had moved the ``smp_valid`` enable's buffers. The same hook now repairs setup
+once more, which brings the placed top to +65.5 ps. On the routed ``top-route-6`` sign-off reads
+setup +39.7 ps at SS and hold +12.1 ps at FF, with the slack and crossing checks passing, the ECO
+added 421 cells, hold buffers are 4.32% of the top's cell area, and flat timing reads +25.3 ps
+setup at SS and +11.4 ps hold at FF.
