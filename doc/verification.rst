@@ -276,5 +276,6 @@ reset::
 
 The write sampled at the first edge after the reset had been answered OKAY and dropped. The run
 passes on the present RTL, and 12 seeds of it were run without a failure. The scan shift
-simulation, flat timing and the clock figures wait for routed layouts. The runs table records each
-run as it is made.
+simulations of both levels, the four-state reset simulations, equivalence, flat timing and the
+clock figures run on the routed layouts in ``make ci`` and ``make signoff``; the runs table and
+the release record give their results.
