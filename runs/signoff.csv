@@ -20,17 +20,17 @@ sde_top,bench_encode_ideal_bits_per_cycle,12
 sde_top,bench_stream_bits_per_cycle,16
 sde_top,bench_trigger_latency_cycles,9
 sde_top,bench_trigger_latency_spread_cycles,0
-sde_top,cell_area_um2,4486.11
+sde_top,cell_area_um2,4418.92
 sde_top,core_area_um2,247519
 sde_top,die_area_um2,252102
 sde_top,die_aspect_ratio,1.99985
 sde_top,excepted_endpoints,4336
 sde_top,exceptions,16
-sde_top,hold_slack_ns,0.010258
+sde_top,hold_slack_ns,0.012134
 sde_top,max_delays_ns,10.909
 sde_top,period_ns,0.909
-sde_top,power_mw,630.366
-sde_top,setup_slack_ns,0.024952
+sde_top,power_mw,630.357
+sde_top,setup_slack_ns,0.039655
 sde_top,synth_cells,18856
 sde_top,timed_endpoints,27021
-sde_top,wire_length_um,701888
+sde_top,wire_length_um,699381
