@@ -108,7 +108,17 @@ Release runs
 
     SIGNOFF PASS sde_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run had not finished when this record was written. With its drop item open it cannot pass the release bars, under which nothing may be open.
+``signoff run signoff/sde_top.toml --release`` on the same build::
+
+    FAIL  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF FAIL sde_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna,
+                 rebuilt, faults
+
+Under the release bars nothing may be open, so the drop's tool row counts as a failure there.
+Every other check of the top passed, its recorded figures among them.
 
 .. image:: images/sde_top_merged.png
    :width: 100%
