@@ -51,6 +51,7 @@ flow-ci:
 
 # LAYOUT CHECKS OF THE SIGN-OFF COMMAND ON THE ROUTED LEVELS
 layout-ci:
+	$(MAKE) sde_top-bumps-check
 	signoff run signoff/sde_channel.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_channel.layout
 	signoff run signoff/sde_top.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_top.layout
 

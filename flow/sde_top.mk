@@ -18,7 +18,7 @@ TOP_PARTITION_RESULTS := build/sde_channel/flow/results/asap7/sde_channel/base
 TOP_PARTITION_DB ?= $(lastword $(wildcard $(addprefix $(TOP_PARTITION_RESULTS)/,2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 TOP_CORNERS := slow typical fast
 
-.PHONY: sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing \
+.PHONY: sde_top-bumps sde_top-bumps-check sde_top-synth sde_top-views sde_top-floorplan sde_top-place sde_top-defs sde_top-images sde_top-hops sde_top-timing \
 	sde_top-cts sde_top-route sde_top-final sde_top-eco sde_top-hold-gap sde_top-clock-report sde_top-pictures
 
 # SYNTHESIS
@@ -187,3 +187,16 @@ sde_top-pictures:
 	QT_QPA_PLATFORM=offscreen CLOCK_IMAGE_DEF=$(TOP_BUILD)/final.def CLOCK_IMAGE_LEFS=$(TOP_VIEWS)/sde_channel.lef \
 	CLOCK_IMAGE_PNG=$(CURDIR)/runs/images/sde_top_clock.png \
 		openroad -no_init -exit flow/images/clock_image.tcl > $(TOP_BUILD)/clock_image.log 2>&1
+	klayout -zz -r flow/images/supply_image.py -rd gds=$(TOP_BUILD)/final.gds -rd sources=signoff/sde_top.power.toml \
+		-rd png=runs/images/sde_top_supply.png -rd width=1000 > $(TOP_BUILD)/supply_image.log 2>&1
+
+# SUPPLY BUMPS
+# The bumps are written from the supply plan as the sign-off feed points and committed. The check
+# fails when the committed points differ from the plan.
+sde_top-bumps:
+	python3 flow/sde_top/bumps.py --plan flow/sde_top/supply_plan.tcl --out signoff/sde_top.power.toml
+
+sde_top-bumps-check:
+	mkdir -p $(TOP_BUILD)
+	python3 flow/sde_top/bumps.py --plan flow/sde_top/supply_plan.tcl --out $(TOP_BUILD)/sde_top.power.toml
+	cmp $(TOP_BUILD)/sde_top.power.toml signoff/sde_top.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/sde_top.limits.toml"
+include = ["signoff/sde_top.limits.toml", "signoff/sde_top.power.toml"]
 design = "design.json"
 
 [files]

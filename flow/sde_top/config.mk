@@ -30,6 +30,7 @@ include $(TOP_BUILD)/floorplan.mk
 export FOOTPRINT_TCL = $(TOP_ROOT)/flow/sde_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_ROOT)/flow/sde_top/partitions.tcl
 export PDN_TCL = $(TOP_ROOT)/flow/sde_top/pdn.tcl
+export TOP_SUPPLY_PLAN = $(TOP_ROOT)/flow/sde_top/supply_plan.tcl
 
 # SCAN
 # Every top flop but the reset synchronizers becomes a scan flop after the floorplan, and the

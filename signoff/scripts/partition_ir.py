@@ -1,23 +1,25 @@
 """Static drop of the top's grid at the partitions' supply pins, with each partition's current
-drawn evenly along its pin straps.
+drawn evenly along its pin straps and the supply fed at the bump array.
 
-The top's grid over a placement is a resistor network: the partition's M6 pin straps, the top's M7
-straps across them, the M8 straps and the M9 straps, which are held at the supply as the sign-off
-command holds them. Vias come from the DEF with their cut counts. The partition's current
-(its power over the supply) enters evenly along its straps. Each placement and rail is solved
-alone; the M9 straps make the placements independent of one another.
+The top's grid is a resistor network: the partitions' M6 pin straps, the top's M6 to M9 straps
+and the vias between them, with cut counts from the DEF. Each bump is one ideal feed point on its
+M9 strap, as the sign-off configuration's power sources give them. The partition's current (its
+power over the supply) enters evenly along its pin straps, or with --point at the middle of each
+strap, where the sign-off drop check draws it. The top's own cells are left out.
 """
 import argparse
+import bisect
 import re
 import sys
+import tomllib
 
 import numpy
 
 # SHEET AND CUT RESISTANCES (ohm)
-# M6 and M7 are the platform's per-micron values at minimum width. The platform gives M8 and M9 no
-# resistance; they take M7's sheet value.
-SHEET = {"M6": 0.380, "M7": 0.401, "M8": 0.401}
+# The kit's per-square values; M8 and M9 take M7's, as the sign-off command does.
+SHEET = {"M6": 0.380, "M7": 0.401, "M8": 0.401, "M9": 0.401}
 CUT = {("M6", "M7"): 8.2, ("M7", "M8"): 8.2, ("M8", "M9"): 6.3}
+VERTICAL = {"M7", "M9"}
 DROP_MAX_PCT = 2.0
 
 
@@ -64,7 +66,8 @@ def read_def(path):
                 if x1 is not None:
                     x1 = x0 if x1 == "*" else int(x1)
                     y1 = y0 if y1 == "*" else int(y1)
-                    nets[net]["stripes"].append((layer, int(width), x0, y0, x1, y1))
+                    if int(width) > 0:
+                        nets[net]["stripes"].append((layer, int(width), x0, y0, x1, y1))
                 elif via is not None and via != ";":
                     nets[net]["vias"].append((via, x0, y0))
     if units is None or not placements or not nets:
@@ -98,162 +101,240 @@ def read_lef(path):
     return size, pins
 
 
+def read_sources(path):
+    """Feed points a net, in um, from the [power] table of a sign-off configuration."""
+    with open(path, "rb") as handle:
+        table = tomllib.load(handle)
+    sources = table.get("power", {}).get("sources", {})
+    if not sources:
+        raise Unreadable(f"{path}: no power.sources")
+    points = {}
+    for net, entries in sources.items():
+        for entry in entries:
+            if len(entry) != 3 or entry[0] != "M9":
+                raise Unreadable(f"{path}: {net}: {entry} is not a point on M9")
+            points.setdefault(net, []).append((float(entry[1]), float(entry[2])))
+    return points
+
+
 def via_layers(name):
     match = re.match(r"via(\d)_(\d)_", name)
     return (f"M{match.group(1)}", f"M{match.group(2)}") if match else None
 
 
-def solve(box, straps, stripes, vias, cuts, amps, units, point=False):
-    """The worst drop in volts at a strap node, and its place in um. With point, each strap's share
-    enters at its node nearest the partition's middle instead."""
-    x0, y0, x1, y1 = box
-    # (layer, x, y) in DEF units -> node index
-    index = {}
+def merged(stripes):
+    """Collinear stripes of one layer and width joined into runs: (layer, width, across, start, end)."""
+    lines = {}
+    for layer, width, x0, y0, x1, y1 in stripes:
+        if layer not in SHEET:
+            continue
+        if layer in VERTICAL:
+            key, span = (layer, width, x0), (min(y0, y1), max(y0, y1))
+        else:
+            key, span = (layer, width, y0), (min(x0, x1), max(x0, x1))
+        lines.setdefault(key, []).append(span)
+    runs = []
+    for (layer, width, across), spans in lines.items():
+        spans.sort()
+        start, end = spans[0]
+        for a, b in spans[1:]:
+            if a <= end:
+                end = max(end, b)
+            else:
+                runs.append((layer, width, across, start, end))
+                start, end = a, b
+        runs.append((layer, width, across, start, end))
+    return runs
 
-    def node(layer, x, y):
-        return index.setdefault((layer, x, y), len(index))
 
-    edges = []   # (a, b, ohms), b None for the supply
-    inject = {}
+class Network:
+    def __init__(self):
+        self.index = {}
+        self.edges = []
 
-    # STRAPS ACROSS EACH OTHER
-    m7 = [s for s in stripes if s[0] == "M7" and s[2] == s[4] and x0 <= s[2] <= x1]
-    m8 = [s for s in stripes if s[0] == "M8" and s[3] == s[5] and y0 <= s[3] <= y1]
-    m9 = [s for s in stripes if s[0] == "M9" and s[2] == s[4]]
-    via_at = {}
+    def node(self, layer, x, y):
+        return self.index.setdefault((layer, x, y), len(self.index))
+
+    def resistor(self, a, b, ohms):
+        self.edges.append((a, b, max(ohms, 1e-6)))
+
+
+def build(units, cuts, stripes, vias, straps, sources, point=False):
+    """The net's network. straps: (x0, y0, x1, y1, partition) in DEF units. Returns the network,
+    the feed nodes and, for each strap, its nodes along x."""
+    network = Network()
     for name, x, y in vias:
         layers = via_layers(name)
-        if layers:
-            via_at[(layers, x, y)] = cuts[name]
+        if layers in CUT:
+            if name not in cuts:
+                raise Unreadable(f"via {name} is not defined")
+            network.resistor(network.node(layers[0], x, y), network.node(layers[1], x, y), CUT[layers] / cuts[name])
+    feeds = []
+    for x, y in sources:
+        feeds.append(network.node("M9", round(x * units), round(y * units)))
 
-    strap_nodes = {}
-    for strap in straps:
-        sy = (strap[1] + strap[3]) // 2
-        width = strap[3] - strap[1]
-        points = []
-        for _, _, x, ya, _, yb in m7:
-            if min(ya, yb) <= sy <= max(ya, yb) and strap[0] <= x <= strap[2] and (("M6", "M7"), x, sy) in via_at:
-                count = via_at[(("M6", "M7"), x, sy)]
-                bottom, top = node("M6", x, sy), node("M7", x, sy)
-                edges.append((bottom, top, CUT[("M6", "M7")] / count))
-                points.append(x)
-        points.sort()
-        if not points:
-            continue
-        for a, b in zip(points, points[1:]):
-            edges.append((node("M6", a, sy), node("M6", b, sy), SHEET["M6"] * (b - a) / width))
-        # even current along the strap, each node taking half of the run to either neighbour
-        length = strap[2] - strap[0]
-        for k, x in enumerate(points):
-            left = strap[0] if k == 0 else (points[k - 1] + x) / 2
-            right = strap[2] if k == len(points) - 1 else (x + points[k + 1]) / 2
-            inject[node("M6", x, sy)] = inject.get(node("M6", x, sy), 0.0) + (right - left) / length
-        strap_nodes[sy] = points
+    # NODES ON EACH RUN
+    by_layer = {}
+    for (layer, x, y) in list(network.index):
+        across, along = (x, y) if layer in VERTICAL else (y, x)
+        by_layer.setdefault(layer, []).append((across, along, (layer, x, y)))
+    for layer in by_layer:
+        by_layer[layer].sort()
+    for layer, width, across, start, end in merged(stripes):
+        nodes = by_layer.get(layer, [])
+        half = width // 2
+        low = bisect.bisect_left(nodes, (across - half,))
+        high = bisect.bisect_right(nodes, (across + half, float("inf")))
+        on_run = sorted((along, key) for _, along, key in nodes[low:high] if start - half <= along <= end + half)
+        for (a, key_a), (b, key_b) in zip(on_run, on_run[1:]):
+            network.resistor(network.index[key_a], network.index[key_b], SHEET[layer] * (b - a) / width)
 
-    for _, width, x, ya, _, yb in m7:
-        points = sorted({y for (layer, px, y) in index if layer == "M7" and px == x})
-        for _, _, xa, y, xb, _ in m8:
-            if min(xa, xb) <= x <= max(xa, xb) and min(ya, yb) <= y <= max(ya, yb) and (("M7", "M8"), x, y) in via_at:
-                edges.append((node("M7", x, y), node("M8", x, y), CUT[("M7", "M8")] / via_at[(("M7", "M8"), x, y)]))
-                points.append(y)
-        points = sorted(set(points))
-        for a, b in zip(points, points[1:]):
-            edges.append((node("M7", x, a), node("M7", x, b), SHEET["M7"] * (b - a) / width))
+    # PARTITION PIN STRAPS
+    strap_nodes = []
+    nodes = by_layer.get("M6", [])
+    for x0, y0, x1, y1, name in straps:
+        low = bisect.bisect_left(nodes, (y0,))
+        high = bisect.bisect_right(nodes, (y1, float("inf")))
+        on_strap = sorted((along, key) for _, along, key in nodes[low:high] if x0 <= along <= x1)
+        width = y1 - y0
+        if point and on_strap:
+            middle = (x0 + x1) // 2
+            key = ("M6", middle, (y0 + y1) // 2)
+            network.node(*key)
+            on_strap = sorted(on_strap + [(middle, key)])
+        for (a, key_a), (b, key_b) in zip(on_strap, on_strap[1:]):
+            network.resistor(network.index[key_a], network.index[key_b], SHEET["M6"] * (b - a) / width)
+        strap_nodes.append((x0, y0, x1, y1, name, on_strap))
+    return network, feeds, strap_nodes
 
-    for _, width, xa, y, xb, _ in m8:
-        points = sorted({x for (layer, x, py) in index if layer == "M8" and py == y})
-        if not points:
-            continue
-        reach = (min(points) - 30 * units, max(points) + 30 * units)
-        for _, _, x, ya, _, yb in m9:
-            if reach[0] <= x <= reach[1] and min(ya, yb) <= y <= max(ya, yb) and (("M8", "M9"), x, y) in via_at:
-                edges.append((node("M8", x, y), None, CUT[("M8", "M9")] / via_at[(("M8", "M9"), x, y)]))
-                points.append(x)
-        points = sorted(set(points))
-        for a, b in zip(points, points[1:]):
-            edges.append((node("M8", a, y), node("M8", b, y), SHEET["M8"] * (b - a) / width))
 
-    if not inject or not any(b is None for _, b, _ in edges):
-        raise Unreadable("no strap reaches the supply")
-    if point:
-        centre = (x0 + x1) / 2
-        keys = {value: key for key, value in index.items()}
-        nearest = {}
-        for k in inject:
-            layer, x, y = keys[k]
-            if y not in nearest or abs(x - centre) < abs(keys[nearest[y]][1] - centre):
-                nearest[y] = k
-        inject = {k: 1.0 for k in nearest.values()}
-    size = len(index)
-    conductance = numpy.zeros((size, size))
-    for a, b, ohms in edges:
-        g = 1.0 / ohms
-        conductance[a, a] += g
-        if b is not None:
-            conductance[b, b] += g
-            conductance[a, b] -= g
-            conductance[b, a] -= g
-    current = numpy.zeros(size)
-    share = sum(inject.values())
-    for k, weight in inject.items():
-        current[k] = amps * weight / share
-    drop = numpy.linalg.solve(conductance, current)
-    worst = max(inject, key=lambda k: drop[k])
-    place = next(key for key, value in index.items() if value == worst)
-    return float(drop[worst]), (place[1] / units, place[2] / units), len(index), len(edges)
+def solve(network, feeds, inject, tolerance=1e-10, limit=200000):
+    """Node voltages below the supply for the injected currents, the feed nodes held at the supply.
+    Conjugate gradients with a diagonal preconditioner; raises if it does not converge."""
+    size = len(network.index)
+    fixed = numpy.zeros(size, dtype=bool)
+    fixed[feeds] = True
+    a = numpy.array([e[0] for e in network.edges])
+    b = numpy.array([e[1] for e in network.edges])
+    g = 1.0 / numpy.array([e[2] for e in network.edges])
+    diagonal = numpy.bincount(a, g, size) + numpy.bincount(b, g, size)
+    free = ~fixed
+    if numpy.any(diagonal[free] == 0):
+        raise Unreadable("a node of the grid has no resistor")
+
+    def apply(v):
+        v = numpy.where(free, v, 0.0)
+        flow = g * (v[a] - v[b])
+        out = numpy.bincount(a, flow, size) - numpy.bincount(b, flow, size)
+        return numpy.where(free, out, 0.0)
+
+    rhs = numpy.where(free, inject, 0.0)
+    x = numpy.zeros(size)
+    r = rhs - apply(x)
+    z = numpy.where(free, r / numpy.where(free, diagonal, 1.0), 0.0)
+    p = z.copy()
+    rz = r @ z
+    norm = numpy.linalg.norm(rhs)
+    for step in range(limit):
+        ap = apply(p)
+        alpha = rz / (p @ ap)
+        x += alpha * p
+        r -= alpha * ap
+        if numpy.linalg.norm(r) <= tolerance * norm:
+            return x, step + 1
+        z = numpy.where(free, r / numpy.where(free, diagonal, 1.0), 0.0)
+        rz_next = r @ z
+        p = z + (rz_next / rz) * p
+        rz = rz_next
+    raise Unreadable(f"the solver did not converge in {limit} steps")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--lef", required=True, help="the partition's abstract")
+    parser.add_argument("--sources", required=True, help="configuration with the bumps as power.sources")
     parser.add_argument("--power-mw", type=float, required=True, help="one partition's power")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--point", action="store_true",
-                        help="each strap's current at its node nearest the partition's middle, for comparison")
+                        help="each strap's current at its middle, as the sign-off drop check draws it")
     arguments = parser.parse_args()
 
     try:
         units, cuts, placements, nets = read_def(arguments.def_file)
         (width, height), pins = read_lef(arguments.lef)
-    except (OSError, Unreadable) as error:
+        sources = read_sources(arguments.sources)
+    except (OSError, Unreadable, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  {error}")
         return 1
     amps = arguments.power_mw / 1000.0 / arguments.volts
+    model = "at the middle of each pin strap" if arguments.point else "evenly along the pin straps"
     print(f"read {arguments.def_file}: {len(placements)} partitions; {arguments.lef}: {width} x {height} um; "
-          f"{arguments.power_mw:.2f} mW a partition, {amps * 1000:.1f} mA at {arguments.volts} V")
+          f"{arguments.power_mw:.2f} mW a partition, {amps * 1000:.1f} mA at {arguments.volts} V, drawn {model}")
     failed = False
     worst_pct = 0.0
     for net in ("VDD", "VSS"):
-        if net not in nets or net not in pins:
-            print(f"FAIL  {net}: not in the DEF's supply nets or the partition's pins")
+        if net not in nets or net not in pins or net not in sources:
+            print(f"FAIL  {net}: not in the DEF's supply nets, the partition's pins or the sources")
             failed = True
             continue
+        straps = []
         for name, (px, py, orient) in sorted(placements.items()):
             if orient not in ("N", "FS"):
                 print(f"FAIL  {name}: orientation {orient} is not read")
                 failed = True
                 continue
-            straps = []
             for lx0, ly0, lx1, ly1 in pins[net]:
                 if orient == "FS":
                     ly0, ly1 = height - ly1, height - ly0
                 straps.append((px + round(lx0 * units), py + round(ly0 * units),
-                               px + round(lx1 * units), py + round(ly1 * units)))
-            box = (px, py, px + round(width * units), py + round(height * units))
-            try:
-                drop, place, nodes, edges = solve(box, straps, nets[net]["stripes"], nets[net]["vias"], cuts,
-                                                  amps, units, arguments.point)
-            except Unreadable as error:
-                print(f"FAIL  {name} {net}: {error}")
-                failed = True
-                continue
-            pct = 100.0 * drop / arguments.volts
+                               px + round(lx1 * units), py + round(ly1 * units), name))
+        try:
+            network, feeds, strap_nodes = build(units, cuts, nets[net]["stripes"], nets[net]["vias"], straps,
+                                                sources[net], arguments.point)
+            inject = numpy.zeros(len(network.index))
+            per_strap = amps / len(pins[net])
+            for x0, y0, x1, y1, name, on_strap in strap_nodes:
+                if not on_strap:
+                    raise Unreadable(f"{name}: a {net} pin strap at y {(y0 + y1) / 2 / units:.3f} um has no via")
+                if arguments.point:
+                    middle = ("M6", (x0 + x1) // 2, (y0 + y1) // 2)
+                    inject[network.index[middle]] += per_strap
+                    continue
+                alongs = [along for along, _ in on_strap]
+                for k, (along, key) in enumerate(on_strap):
+                    left = x0 if k == 0 else (alongs[k - 1] + along) / 2
+                    right = x1 if k == len(alongs) - 1 else (along + alongs[k + 1]) / 2
+                    inject[network.index[key]] += per_strap * (right - left) / (x1 - x0)
+            drop, steps = solve(network, feeds, inject)
+        except Unreadable as error:
+            print(f"FAIL  {net}: {error}")
+            failed = True
+            continue
+        keys = {value: key for key, value in network.index.items()}
+        for name in sorted(placements):
+            nodes = [network.index[key] for x0, y0, x1, y1, owner, on_strap in strap_nodes if owner == name
+                     for _, key in on_strap]
+            worst = max(nodes, key=lambda k: drop[k])
+            layer, x, y = keys[worst]
+            pct = 100.0 * drop[worst] / arguments.volts
             worst_pct = max(worst_pct, pct)
             verdict = "PASS" if pct <= DROP_MAX_PCT else "FAIL"
             failed |= verdict == "FAIL"
-            print(f"{verdict}  {name} {net}: {drop * 1000:.2f} mV = {pct:.2f}% at ({place[0]:.1f}, {place[1]:.1f}) um "
-                  f"(at most {DROP_MAX_PCT}%), {nodes} nodes, {edges} resistors")
+            split = ""
+            if arguments.point:
+                # the pin under the joint nearest the worst sink: the drop up to it is the top's own metal
+                strap = next(on_strap for *_, owner, on_strap in strap_nodes if owner == name
+                             and any(network.index[key] == worst for _, key in on_strap))
+                joint = min((item for item in strap if item[1][0] == "M6" and item[1] != keys[worst]),
+                            key=lambda item: abs(item[0] - x))
+                top = drop[network.index[joint[1]]]
+                split = (f"; {top * 1000:.2f} mV in the top's metal to the pin at the nearest joint "
+                         f"({joint[0] / units:.3f} um), {(drop[worst] - top) * 1000:.2f} mV along the pin strap")
+            print(f"{verdict}  {name} {net}: {drop[worst] * 1000:.2f} mV = {pct:.2f}% at ({x / units:.3f}, "
+                  f"{y / units:.3f}) um (at most {DROP_MAX_PCT}%){split}")
+        print(f"      {net}: {len(network.index)} nodes, {len(network.edges)} resistors, {len(feeds)} bumps, "
+              f"{steps} solver steps")
     print(f"PARTITION DROP {'FAIL' if failed else 'PASS'}: worst {worst_pct:.2f}%")
     return 1 if failed else 0
 
