@@ -136,7 +136,7 @@ targets-ir:
 	@if [ -z "$(TARGETS_CHANNEL_POWER_MW)" ]; then echo "FAIL  runs/signoff.csv has no power_mw for sde_channel"; exit 1; fi
 	OMP_NUM_THREADS=$(TARGETS_THREADS) OPENBLAS_NUM_THREADS=$(TARGETS_THREADS) \
 	$(TARGETS_PYTHON) signoff/scripts/partition_ir.py --def $(TARGETS_TOP_DEF) --lef $(TARGETS_PARTITION_LEF) \
-	  --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
+	  --sources signoff/sde_top.power.toml --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
 	  cat $(TARGETS_BUILD)/partition_ir.txt; exit $$status
 
 targets:
