@@ -6,8 +6,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-CASES = Path(__file__).resolve().parent
-SCRIPTS = CASES.parent.parent / "signoff" / "scripts"
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases" / "targets"
+SCRIPTS = ROOT / "signoff" / "scripts"
 
 
 def run(script, *arguments):
@@ -64,6 +65,7 @@ def test_clock_passes_on_plain_case():
     assert status == 0, output
     assert "west port registers      top" in output
     assert "clk_core_leaf_buf_0" in output
+    assert "slow: clk_core clock pin slew 20.0 ps" in output
 
 
 def test_clock_fails_on_partition_skew_over_limit():
@@ -100,6 +102,24 @@ def test_clock_fails_on_port_register_spread_over_limit():
     status, output = clock("clock_slow.txt", "clock_fast_port_spread_35ps.txt")
     assert status == 1
     assert "FAIL  fast: u_ch2 samples port registers: spread 35.0 ps" in output
+
+
+def test_clock_fails_on_bank_slew_over_limit():
+    status, output = clock("clock_slow_bank_slew_100ps.txt", "clock_fast.txt")
+    assert status == 1
+    assert ("FAIL  slow: clk_core bank RAM clock pins: slew 100.0 ps at u_ch0/g_bank[1].u_bank.u_ram/clk, "
+            "8 of 16 pins over 60 ps") in output
+
+
+def test_clock_fails_on_flop_slew_just_over_limit_at_fast_corner(tmp_path):
+    report = tmp_path / "clock_fast.txt"
+    pin = "u_ch5/g_engine[0].u_engine.state[0]$_DFF_P_/CLK"
+    lines = (CASES / "clock_fast.txt").read_text().splitlines()
+    report.write_text("\n".join(line.replace(" 20.00 3 ", " 60.10 3 ") if line.endswith(pin) else line
+                                for line in lines) + "\n")
+    status, output = run("clock_targets.py", CASES / "clock_slow.txt", report)
+    assert status == 1
+    assert f"FAIL  fast: clk_core partition flops: slew 60.1 ps at {pin}, 1 of 56 pins over 60 ps" in output
 
 
 def test_clock_fails_on_an_interface_without_registers(tmp_path):
@@ -345,16 +365,18 @@ def write_grid(folder):
         pins += ["    END", f"  END {net}"]
     (folder / "part.lef").write_text("\n".join(["MACRO sde_channel", "  SIZE 20 BY 20 ;", *pins,
                                                 "END sde_channel", ""]))
+    (folder / "power.toml").write_text('[power]\nsources.VDD = [["M9", 10.0, 2.0]]\n'
+                                       'sources.VSS = [["M9", 12.0, 2.0]]\n')
 
 
 def partition_ir(folder, power_mw):
     return run("partition_ir.py", "--def", folder / "top.def", "--lef", folder / "part.lef",
-               "--power-mw", power_mw)
+               "--sources", folder / "power.toml", "--power-mw", power_mw)
 
 
 def test_partition_ir_passes_at_low_power(tmp_path):
     write_grid(tmp_path)
-    status, output = partition_ir(tmp_path, 5)
+    status, output = partition_ir(tmp_path, 1)
     assert status == 0, output
     assert "PARTITION DROP PASS" in output
 
@@ -364,6 +386,15 @@ def test_partition_ir_fails_at_high_power(tmp_path):
     status, output = partition_ir(tmp_path, 400)
     assert status == 1
     assert "FAIL  u_ch0 VDD" in output
+
+
+def test_partition_ir_fails_with_a_bump_off_the_grid(tmp_path):
+    write_grid(tmp_path)
+    (tmp_path / "power.toml").write_text('[power]\nsources.VDD = [["M9", 10.0, 2.0]]\n'
+                                         'sources.VSS = [["M9", 30.0, 2.0]]\n')
+    status, output = partition_ir(tmp_path, 5)
+    assert status == 1
+    assert "FAIL  VSS" in output
 
 
 def test_partition_ir_fails_without_a_rail(tmp_path):
