@@ -6,6 +6,7 @@ INSERTION_MAX_PS = 650.0
 PARTITION_SKEW_MAX_PS = 60.0
 HIERARCHY_SKEW_MAX_PS = 120.0
 PORT_SPREAD_MAX_PS = 30.0
+SLEW_MAX_PS = 60.0
 CORNERS = ("slow", "fast")
 
 # Groups that every report must fill, per clock. Partition groups must be filled in every partition.
@@ -162,6 +163,23 @@ def judge_clock(report, clock, verdict, corner):
             for level in partitions:
                 count = len(groups.get(group, {}).get(level, []))
                 verdict.check(count > 0, f"{corner}: {GROUP_TEXT[group]} in {level}: {count} sinks", quiet=True)
+
+    # Every clock pin of every group is held to the one slew limit, at both corners.
+    print(f"      {clock} clock pin slew by sink group (ps, worse edge; at most {SLEW_MAX_PS:.0f} ps)")
+    print(f"      {'group':24} {'sinks':>6} {'over':>6} {'worst':>7}  pin")
+    passed = True
+    for group in sorted(groups, key=lambda name: GROUP_ORDER.index(name) if name in GROUP_ORDER else 99):
+        text = GROUP_TEXT.get(group, group)
+        members = [sink for level in groups[group] for sink in groups[group][level]]
+        worst = max(members, key=lambda sink: sink.slew)
+        over = sum(1 for sink in members if sink.slew > SLEW_MAX_PS)
+        print(f"      {text:24} {len(members):6d} {over:6d} {worst.slew:7.1f}  {worst.pin}")
+        passed &= verdict.check(over == 0, f"{corner}: {clock} {text}: slew {worst.slew:.1f} ps at {worst.pin}, "
+                                           f"{over} of {len(members)} pins over {SLEW_MAX_PS:.0f} ps", quiet=True)
+    if passed:
+        worst = max(sinks, key=lambda sink: sink.slew)
+        verdict.check(True, f"{corner}: {clock} clock pin slew {worst.slew:.1f} ps at {worst.pin} "
+                            f"(at most {SLEW_MAX_PS:.0f} ps in every sink group)")
 
     # A tree is built at a level when every sink there has a buffer of that level on its clock path.
     timed = [sink for sink in sinks if sink.group != "clock_gate"]

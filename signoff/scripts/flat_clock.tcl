@@ -8,9 +8,10 @@ set_propagated_clock [all_clocks]
 # The SDC's port loads come after the first read, so the top's parasitics are read again.
 read_spef $::env(FLAT_TOP_SPEF)
 
+# Arrivals are of the rising edge, and the slew is the worse of the two edges.
 proc timing {pin} {
   format "%.2f %.2f %.2f" [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] \
-    [get_property $pin slew_max_rise]
+    [get_property $pin slew_max]
 }
 
 set report [open $::env(FLAT_REPORT) w]
