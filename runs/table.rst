@@ -23,4 +23,5 @@ top-route-4  top         final (GDS)   1ae0486      -46.2    -279     +15.9     
 top-route-5  top         final (GDS)   c49d013      +25.0    0        +10.3     0      0           west sample hold buffers
 top-route-6  top         final (GDS)   a08238f      +39.7    0        +12.1     0      0           setup repair after port cells
 release-1.0  both        make signoff  a08238f      +39.7    0        +12.1     0      0           top; channel as ch-route-2
+top-grid-1   top         final (GDS)   b6d65d7      +70.9    0        +11.0     0      0           mesh and bumps; drop in record
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
