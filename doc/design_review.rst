@@ -204,3 +204,61 @@ A review of the first full pass (commit a231fcb) found six cases.
      - The README shows the merged layout with the partitions' contents and the designed clock
        drawn over it, and runs/ has a picture of the designed clock tree.
      - ``make sde_top-pictures``.
+
+Review of release 1.0
+---------------------
+
+A review of release 1.0 (commit a08238f) found four cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-7
+     - The top's M8 and M9 straps cover 7% of each layer a net, against a derivation that assumes
+       40%, and the drop is judged with the supply held along every M9 strap. With the planned
+       bumps as the only feed, the mesh would exceed its 10 mV share about five times.
+     - medium
+     - The mesh takes the widest straps that the kit allows at their spacing (2 um every 6 um a
+       net, a third of each layer), the bump array is derived again for that coverage (40 um
+       checkerboard), and both the sign-off check and the project's grid solve are fed at the bumps,
+       from the supply plan that the grid script reads. Over each partition, M7 joints stand
+       9.5 um apart, with a bundle on the centre line (Power).
+     - ``make targets-ir`` (1.51% on ``top-grid-1``) and the sign-off drop check, which stays
+       open as a tool item at about 3% because of its sink placement (runs/, signoff/pending).
+   * - R-8
+     - Test inputs that the project writes itself lie outside ``tests/cases``. The hand-written
+       DEFs, LEF and clock and timing reports of the layout target tests sit in ``tests/targets``
+       beside the test code.
+     - low
+     - They were moved to ``tests/cases/targets`` with their history, and the folder's README
+       describes its hand-written subfolders. The test code stays in ``tests/targets``.
+     - ``make targets-test``, 36 tests passing on the moved inputs.
+   * - R-9
+     - The release run wrote runs/signoff.csv in its own checkout, so the hand-off manifest names
+       a08238f+local.
+     - low
+     - The release procedure records the figures with ``--record`` on a candidate commit first,
+       commits them, and then runs ``make signoff`` without ``--record`` on a clean checkout of
+       that commit (README, Release procedure).
+     - The next release run, whose manifest must name a plain commit. Not yet run.
+   * - R-10
+     - At SS the flat clock report gives 33.0 ps at the clock pin of ``g_bank[0]`` of ``u_ch0`` and
+       34.9 ps at ``g_bank[3]``, but 73.1 to 100.0 ps at ``g_bank[4]`` to ``g_bank[7]``, against
+       about 46 ps at the partition flops, and no slew target for the clock trees is stated.
+     - low
+     - The clock buffer of a south bank was given a site 2 um under the bank at the foot of its
+       pin channel. That site lies in an engine region, so detailed placement moved the buffer 23
+       to 44 um away, and it drives 66 to 89 um of wire (1.2 to 1.7 kohm) into the 25 fF RAM pin.
+       The buffer's own output slew is 31 to 35 ps at SS. The specification now states the slew
+       each tree is built to (50 ps at SS in the partition) and holds every sink clock pin, RAM
+       pins included, to 60 ps at SS and FF. The released partition is not rebuilt, so its
+       figures (100.0 ps at SS and 93.1 ps at FF at the south banks, 66.2 ps at SS at engine
+       flops) stand in ``signoff/pending``.
+     - ``make targets`` (flat clock, slew by sink group), which fails on the release layouts;
+       ``make targets-test`` with a report whose bank pins read 100 ps.

@@ -369,7 +369,23 @@ registers at the fast corner rests on that match, and so does the sign-off rule 
 lie within 30 ps of their mean arrival.
 
 Clock wires use double width and spacing, on M6 and M7 in the top and on M5 and M6 in a partition
-(DR-8). Clock buffers are LVT (DR-9).
+(DR-8). Clock buffers are LVT (DR-9). Note that on the released partition (ch-route-2) the router
+wrote every segment of the 75 clock nets with that rule at the default width, marked as taper, and
+the extracted resistance (about 19 ohm/um on M5) agrees, so the partition's clock wires are not
+double width. That stays open until the partition is rebuilt.
+
+Each tree is built to a slew at the register clock pins at the slow corner. Inside a partition the
+tree builder aims at 50 ps. The nine RAM clock pins are not part of the builder's tree: each RAM
+has a BUFx16f of its own placed next to its clock pin, because a RAM clock pin (25 fF) loads as
+much as 40 flops. In the top the trunk, the H-tree, the leaves and the taps are placed buffers of
+fixed size, and the tap trees behind them are built to the tree builder's default aim, 37.5 ps at
+the slow corner. The flat clock report holds every sink clock pin of both levels (flops, clock
+gates and RAM clock pins) to 60 ps at SS and at FF, and fails over it. The 10 ps between the
+partition's aim and the limit is kept for routing, since the builder works on estimated wires.
+On the released partition the four south bank RAMs read up to 100.0 ps at SS and 93.1 ps at FF,
+and engine flops on ten leaf nets up to 66.2 ps at SS, so the report fails there until the
+partition is rebuilt (signoff/pending). The south banks' clock buffers were moved 23 to 44 um
+from their planned sites by the engine regions, and now drive 66 to 89 um of wire.
 
 ============================================== ============ ======================================
 Clock figure                                   Budget       Derivation
@@ -381,6 +397,8 @@ Root to any flop or macro clock pin            580 ps       against the limit of
                                                             margin)
 Skew within a partition                        60 ps        limit
 Skew across the hierarchy                      120 ps       limit
+Clock pin slew, every flop, gate and RAM       50 ps        partition tree's aim at SS, against
+                                                            the limit of 60 ps at SS and FF
 ============================================== ============ ======================================
 
 The wire estimate leaves 20 ps of the top's share, and the sum keeps 70 ps against the limit. We
@@ -396,30 +414,79 @@ Power
 -----
 
 Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6. The top has M8 and M9
-straps for the mesh, fed from a bump array on M9, and M7 straps only where they join the mesh to the
-partition straps. The static drop limit of 3% per rail is shared out as 1% inside a partition and
-2% in the top grid, 7 mV and 14 mV of the 0.7 V supply, because the two drops add.
+straps for the mesh, fed from a bump array on M9, and M7 straps that join the mesh to the partition
+straps and to the M6 straps of the top's own rows. The static drop limit of 3% per rail is shared
+out as 1% inside a partition and 2% in the top grid, 7 mV and 14 mV of the 0.7 V supply, because
+the two drops add. The partition's 1% is judged with its M6 pins held at the supply, so the top's
+figure is measured from the bumps to those pins.
 
 We scale the plan's logic power (35 mW per partition at 36,000 cells) by the six-engine cell count
 (35,198) to 34.2 mW, and add 28.8 mW of macros (3.5 mW per bank, 0.8 mW for the playlist, both
-estimates). That is 63.0 mW over 0.021 mm2, 3.0 W/mm2, or 4.3 A/mm2 at 0.7 V. The die carries
-eight partitions and about 18 mW of top logic (19,000 cells on the same scale), 0.52 W over
-0.252 mm2 or 2.1 W/mm2. The die average is lower, so the bump pitch is derived from the partition's
-density (DR-11).
+estimates). That is 63.0 mW over 0.021 mm2. The partition's sign-off run measures 76.98 mW, or
+110 mA a rail, which is 3.7 W/mm2 or 5.2 A/mm2 at 0.7 V. The die carries 630 mW in all over
+0.252 mm2, so the bump array is derived from the partition's density (DR-11).
 
-We estimate the mesh as one sheet fed at a square array of bumps of pitch p, each bump a feed area
-of 10 x 10 um of M9. With straps over 40% of M8 and of M9 for each net, the sheet resistance is
-about 0.87 ohm per square (0.34 and 0.36 ohm per square drawn, from the kit's extraction rules).
-For a feed area of a tenth of the pitch, a finite-difference solution of one bump cell gives a
-worst drop of 0.29 J R p^2 at the centre between four bumps. Of the top's 14 mV we give 10 mV to the
-mesh and 4 mV to the M7 joints and vias, which gives p at most 96 um. We plan a 90 um pitch for each
-of VDD and VSS, the two arrays offset by half a pitch, for an estimated mesh drop of 8.8 mV. The
-static drop at both levels, measured by sign-off on the final layouts, confirms this (planned).
+Mesh and bumps
+~~~~~~~~~~~~~~
 
-Note that the pitch rests on the strap coverage. The top's grid script draws 1.6 um straps every
-21.6 um for each net at the time of writing, about 7% of M8 and of M9. That gives about 4.7 ohm per
-square, and the same bound then needs a bump pitch of about 41 um. The straps must widen to the
-planned coverage before the bump array is fixed at 90 um.
+The kit limits M8 and M9 to 2 um of width, and straps of that width must stand 1 um apart. Since no
+signal is routed above M7, the mesh takes the widest straps at that spacing, a VDD and a VSS strap
+every 6 um on both layers, which covers a third of each layer a net. At 0.40 ohm per square on both
+layers (the values that sign-off uses), the mesh is about 1.2 ohm per square a net in each
+direction.
+
+We estimate the mesh as one sheet fed at a square array of bumps of pitch p. For a feed area of a
+tenth of the pitch, a finite-difference solution of one bump cell gives a worst drop of
+0.29 J R p^2 at the centre between four bumps. Of the top's 14 mV we give 10 mV to the mesh and
+4 mV to the M7 joints and vias. At 5.2 A/mm2 and 1.2 ohm per square this allows p of at most 74 um
+a net. Each bump is a single feed point on one strap rather than a feed area, so we keep margin and
+use micro-bumps on a 40 um grid with the two nets in a checkerboard, which gives each net one bump
+per 3,200 um2 (an equivalent pitch of 57 um). The array covers the whole die, so that the
+partitions' outer corners have bumps of both nets within 30 um. The earlier plan of 90 um a net
+assumed 40% strap coverage, which the kit's width and spacing rules for M8 and M9 do not allow.
+
+=============================== ============================================================
+Bump array                      Value
+=============================== ============================================================
+Grid                            40 um in x and y, 18 columns by 9 rows
+First bump (VDD)                x = 20 um, y = 17.5 um from the die origin
+Nets                            checkerboard: VDD where column plus row is even, else VSS
+Landing                         20 um, on M9
+Feed point                      the centre line of the nearest M9 strap of the bump's net
+Keep-out                        none over the PLL corner (x at least 650 um, y at most 45 um)
+Count                           80 VDD and 80 VSS
+=============================== ============================================================
+
+The grid script (``flow/sde_top/pdn.tcl``) draws the mesh from the supply plan
+(``flow/sde_top/supply_plan.tcl``), and ``flow/sde_top/bumps.py`` writes the same bumps as the
+sign-off feed points (``signoff/sde_top.power.toml``). The M9 landing pads and the cuts from a bump
+to its straps belong to the package interface and are not drawn, since sign-off allows no supply
+above M9.
+
+Joints over the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over each partition, M7 pairs of 0.544 um straps stand 9.5 um apart on either side of the centre
+line, the outermost 3.5 um inside the partition's edge, so no part of a pin strap is more than
+5 um from a joint. On the centre line a bundle of four pairs 1.232 um apart joins every pin strap
+within 0.3 um of its middle. The bundle is there for the sign-off drop check, which draws each
+rail's partition current from the middle of each pin strap (see below). The joints take about 16% of
+the M7 tracks over a partition. In the spine and the east strip, M7 pairs every 10 um join the M6
+straps of the top's rows to the mesh.
+
+Drop at the top
+~~~~~~~~~~~~~~~
+
+Two figures are measured on the final layout (``top-grid-1`` in runs/), both fed at the bumps:
+
+* The project's own grid solve (``make targets-ir``) draws each partition's current evenly along its
+  pin straps, as the partition's cells draw it. It reads 1.51% at worst.
+* The sign-off drop check draws each partition's 110 mA a rail from the middle of each of its 26
+  pin straps. It reads 2.64% on VDD (``u_ch4``) and 2.22% on VSS (``u_ch0``), down from 4.28% and
+  3.98% on release 1.0. Our solve with that placement reads up to 3.05%, of which about 1 mV lies
+  in the pin strap between the bundle and the middle and 19 to 20 mV in the top's metal, where the
+  whole current of a partition converges on its centre line. With straps at the kit's maximum
+  width, this item stays open as a tool item (signoff/pending).
 
 Budgets and checks
 ------------------

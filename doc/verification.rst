@@ -250,8 +250,8 @@ Our own checks cover what the sign-off command does not. The first four run in `
 * The slack gate on the flow's timing reports of each level (``flow/check_slack.py``). It fails on
   negative slack unless ``signoff/pending`` lists it, and on a report without slack figures.
 * A scan shift simulation through every chain of the netlist after stitching. Planned.
-* Flat timing across both levels, and the insertion, skew, SLVT share and hold buffer figures, by
-  our own scripts on the routed layouts. Planned.
+* Flat timing across both levels, and the insertion, skew, clock pin slew, SLVT share and hold
+  buffer figures, by our own scripts on the routed layouts. Planned.
 * Coverage and mutants by the sign-off command, mutants from the first landing whose benches pass.
 * Both benches with the unit assertions bound in, and each assertion seen to fail on a faulty copy
   of the RTL (``make bench-assertions`` and ``make bench-assertions-fail``, Unit assertions).
