@@ -5,7 +5,7 @@ Commit b6d65d7 (grid script, supply plan, bump feed points and the drop solve), 
 with the partition and its views as released (ch-route-2). The top was laid out again from the
 floorplan with the flow's own stages and the hold ECO, and the sign-off command ran its ``ir``
 check and its placement, macro, grid, routing and slack checks on the result. The whole sign-off
-of both levels, DRC included, was not run on this layout; release 1.1 will do so.
+of both levels was not run on this layout; release 1.1 will do so.
 
 Cause
 -----
@@ -72,7 +72,10 @@ Cell area                       4,418.9 um2         4,396.4 um2
 ==============================  ==================  ==================
 
 The sign-off command's placement, macro, grid, routing and slack checks passed on this layout
-(``SIGNOFF PARTIAL``, 5 passed). A first try put half-width M8 straps at the core's lower edge,
+(``SIGNOFF PARTIAL``, 5 passed), and so did its DRC on 519 of the die's 2,592 windows, with no marker
+in the M8, M9, V7 or V8 spacing and width rules. The markers in the 13 rules that the command does
+not judge rose from 300,096 to 576,176, nearly all of it V7.M8.AUX.2 at the new M7 to M8 vias
+(330,404 against 63,456). A first try put half-width M8 straps at the core's lower edge,
 0.06 um apart, and the ECO's router check failed on them; the plan's offsets now keep the outermost
 straps whole inside the core.
 
@@ -80,6 +83,6 @@ straps whole inside the core.
    :width: 600
    :alt: the top's M8 and M9 mesh with the checkerboard of VDD (red) and VSS (black) bumps
 
-Not run on this layout: DRC, LVS, the flat timing and clock targets, power and the rest of the
+Not run on this layout: LVS, the flat timing and clock targets, power and the rest of the
 whole sign-off, and the partition's levels. The M7 joints over the partitions take about 16% of
 its tracks there; the router closed without violations.
