@@ -193,11 +193,16 @@ def check_macros(report, design, sizes, core):
         inside = (component["x"] is not None and core[0] - 1e-6 <= x0 and x0 + w <= core[2] + 1e-6
                   and core[1] - 1e-6 <= y0 and y0 + h <= core[3] + 1e-6)
         report.check(inside and component["status"] == "FIXED", f"{name} is fixed inside the core")
-    # each west bank (FN, pins east) faces an east bank (N, pins west) across the channel
-    west = [c for c in banks.values() if c["orient"] == "FN"]
-    east = [c for c in banks.values() if c["orient"] == "N"]
+    # each west bank (FN or S, pins east) faces an east bank (N or FS, pins west) across the channel,
+    # and the south row is flipped north to south so that its clock pins face the logic below
+    west = [c for c in banks.values() if c["orient"] in ("FN", "S")]
+    east = [c for c in banks.values() if c["orient"] in ("N", "FS")]
     report.check(len(west) == len(east) == BANK_COUNT // 2,
-                 f"banks are {len(west)} flipped (MY) and {len(east)} upright (R0)")
+                 f"banks are {len(west)} with pins east (MY, R180) and {len(east)} with pins west (R0, MX)")
+    lowest = min((c["y"] for c in banks.values()), default=0)
+    south = [c for c in banks.values() if c["y"] == lowest]
+    report.check(len(south) == BANK_COUNT // 2 and all(c["orient"] in ("S", "FS") for c in south),
+                 f"the south row's {len(south)} banks are flipped north to south (R180, MX)")
     paired = 0
     for bank in west:
         for partner in east:

@@ -58,12 +58,14 @@ export SKIP_REPORT_METRICS = 1
 
 
 # CLOCK TREE
-# One tree from clk_core with LVT buffers, on which the insertion budget rests. The skew bound keeps
-# the builder from trading skew for slack, with 20 ps of the 60 ps limit left for routing and corners.
-# Leaves drive at most 40 pins within 20 um, so that the wire after a leaf buffer keeps the slew
-# at the flops near the aim of 50 ps at the slow corner.
+# One tree from clk_core with LVT buffers, on which the insertion budget rests. A skew bound of 0 asks
+# the builder for a balanced tree with no skew on purpose. At 40 ps its own reserve for routing took
+# up the whole bound, and the tree's skew went from 30 to 67 ps with small changes of placement.
+# Leaves drive at most 40 pins within 20 um and are all BUFx16f. Where the builder chose BUFx4 and
+# BUFx8 leaves, ten engine leaf nets reached 66 ps at the slow corner, against the report's 60 ps.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -root_buf BUFx16f_ASAP7_75t_L -max_skew 40 -max_slew 50 \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+                  -max_skew 0 -max_slew 50 \
                   -sink_clustering_size 40 -sink_clustering_max_diameter 20 -apply_ndr none
 export PRE_CTS_TCL = $(CHANNEL_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -2,9 +2,8 @@
 # Each RAM gets a clock buffer of its own, driven by the net that feeds the nearest leaf buffer of the
 # ungated register tree, so that the RAM is clocked with the flops. The pin channels have no rows. A
 # north bank's buffer takes the legal site nearest to its pin, beside the bank block, and its wire runs
-# over the bank on M6. A south bank's pin lies at the row gap under M6 straps, and a wire from the side
-# was detoured round the bank there, so its buffer stands at the foot of its channel and the wire runs
-# straight up the channel on M5. The buffer is the strongest of the tree's, since a RAM clock pin loads
+# over the bank on M6. A south bank is flipped, so its pin lies at the foot of its channel and its buffer
+# stands 2 um below it, in an engine region. The buffer is the strongest of the tree's, since a RAM clock pin loads
 # as much as 40 flops.
 set block [ord::get_db_block]
 
@@ -65,6 +64,19 @@ foreach entry $::macro_clock_pins {
   $pin connect $clock_net
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
+
+  # A south bank's site lies in the top row of an engine region, which admits only that engine's
+  # cells, so the buffer joins the engine's group there and is not pushed out of the region.
+  lassign $location site_x site_y
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$site_x >= [$boundary xMin] && $site_x < [$boundary xMax] &&
+          $site_y >= [$boundary yMin] && $site_y < [$boundary yMax]} {
+        [$block findGroup [$region getName]] addInst $buffer
+        puts "$macro_name clock buffer joins region [$region getName]"
+      }
+    }
+  }
   lappend buffers [list $buffer $macro_name]
   incr index
 }
@@ -87,6 +99,56 @@ foreach entry $buffers {
   [$buffer findITerm A] connect $feed
   puts [format "%s clock from %s (%s), buffer at (%.2f, %.2f)" $macro_name [$nearest getName] [$feed getName] \
     [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+}
+
+# CLOCK GATE NETS
+# The tree builder drives the engine and slot clock gates from the level above their own trees, and
+# one such net came to feed seven gates across four engine regions, 61.9 ps at a gate pin at the
+# slow corner. Where a net's gates spread over more than 30 um, the east half of its gates moves to a
+# copy of its driver on the same input. The net's buffers stay, so the register tree is not touched.
+set split_span [ord::microns_to_dbu 30.0]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] gate_x gate_y
+      lappend gates [list $gate_x $gate_y $iterm]
+    }
+  }
+  if {$driver eq "NULL" || [llength $gates] < 2} continue
+  set xs [lmap gate $gates {lindex $gate 0}]
+  set ys [lmap gate $gates {lindex $gate 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $split_span} continue
+  lappend split_nets [list $net $driver [lsort -integer -index 0 $gates] $span]
+}
+foreach entry $split_nets {
+  lassign $entry net driver gates span
+  set original [$driver getInst]
+  set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_east"]
+  set east_net [odb::dbNet_create $block "[$net getName]_east"]
+  $east_net setSigType CLOCK
+  [$copy findITerm A] connect [[$original findITerm A] getNet]
+  [$copy findITerm Y] connect $east_net
+  set east [lrange $gates [expr {[llength $gates] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach gate $east {
+    lassign $gate gate_x gate_y iterm
+    $iterm disconnect
+    $iterm connect $east_net
+    incr sum_x $gate_x
+    incr sum_y $gate_y
+  }
+  $copy setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+  $copy setPlacementStatus PLACED
+  puts [format "clock gate net %s split: %d of %d gates over %.1f um to %s" [$net getName] [llength $east] \
+    [llength $gates] [ord::dbu_to_microns $span] [$copy getName]]
 }
 global_connect
 detailed_placement

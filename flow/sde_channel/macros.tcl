@@ -39,8 +39,11 @@ set block_lx [expr {$site_width * round((($core_lx + $core_ux - $block_width) / 
 set top_row_ly [expr {$row_height * floor(($core_uy - $bank_height) / $row_height)}]
 
 # banks 0-3 in the north row, 4-7 below; each pair holds an even and an odd bank. The two rows stand
-# 1.08 um apart, since the clock pin at the top of a south bank lies 0.3 um from the first data pin
-# of the bank above, and wires into both broke M4 spacing where the banks abutted.
+# 1.08 um apart, since wires into the pins at the top of a south bank and at the foot of the bank
+# above broke M4 spacing where the banks abutted.
+# The south row is also flipped north to south (MX), so that its clock pins, at the top corner of an
+# upright bank, face the logic below. Upright, a south bank's clock wire ran the 42 um of the channel
+# and the pin's slew came to 100 ps at the slow corner.
 set stack_gap 1.08
 set index 0
 foreach name $banks {
@@ -49,7 +52,7 @@ foreach name $banks {
   set side [expr {$index % 2}]
   set x [expr {$block_lx + $pair * $pair_width + $side * ($bank_width + $pin_channel)}]
   set y [expr {$top_row_ly - $row * ($bank_height + $stack_gap)}]
-  set orientation [expr {$side == 0 ? "MY" : "R0"}]
+  set orientation [lindex {{MY R0} {R180 MX}} $row $side]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   incr index
 }

@@ -18,6 +18,7 @@ EXPECTED_MISSES = [
     "2 banks and 1 playlist macro",
     "g_bank\\[1\\].u_bank.u_ram is fixed inside the core",
     "mirrored pairs",
+    "banks are flipped north to south",
     "playlist lies in the south-east quarter",
     "signal wiring stays on M1 to M6",
     "0 of 8 scan chains run from scan_in to scan_out",
