@@ -75,10 +75,14 @@ export SKIP_BUFFER_REMOVAL = 1
 # clock_trunk.tcl builds the trunk, the H-tree to the partition pins and one delay-matched tap a
 # column for the top's registers. The builder then makes trees only under those taps and on
 # clk_fabric, and clock_taps.tcl trims the taps, reads the constraints again and repairs timing.
+# Tap tree leaves drive at most 20 pins within 20 um. With larger clusters the tap tree of the east
+# column came to 41.8 ps of skew, and one station's flops on two leaves lay 56 ps apart, against
+# the 30 ps that the registers of one interface may spread.
 export PRE_CTS_TCL = $(TOP_ROOT)/flow/sde_top/clock_trunk.tcl
 export CTS_ARGS = -clk_nets {clk_core_tap_0 clk_core_tap_1 clk_core_tap_2 clk_core_tap_3 clk_core_tap_4 clk_fabric} \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                   -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -apply_ndr none \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 20 \
                   -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_ROOT)/flow/sde_top/clock_taps.tcl
