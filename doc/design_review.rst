@@ -230,7 +230,7 @@ A review of release 1.0 (commit a08238f) found four cases.
        from the supply plan that the grid script reads. Over each partition, M7 joints stand
        9.5 um apart, with a bundle on the centre line (Power).
      - ``make targets-ir`` (1.51% on ``top-grid-1``) and the sign-off drop check, which stays
-       open as a tool item at about 3% because of its sink placement (runs/, signoff/pending).
+       open as a tool item at 2.64% because of its sink placement (runs/, signoff/pending).
    * - R-8
      - Test inputs that the project writes itself lie outside ``tests/cases``. The hand-written
        DEFs, LEF and clock and timing reports of the layout target tests sit in ``tests/targets``
@@ -254,11 +254,12 @@ A review of release 1.0 (commit a08238f) found four cases.
      - low
      - The clock buffer of a south bank was given a site 2 um under the bank at the foot of its
        pin channel. That site lies in an engine region, so detailed placement moved the buffer 23
-       to 44 um away, and it drives 66 to 89 um of wire (1.2 to 1.7 kohm) into the 25 fF RAM pin.
-       The buffer's own output slew is 31 to 35 ps at SS. The specification now states the slew
-       each tree is built to (50 ps at SS in the partition) and holds every sink clock pin, RAM
-       pins included, to 60 ps at SS and FF. The released partition is not rebuilt, so its
-       figures (100.0 ps at SS and 93.1 ps at FF at the south banks, 66.2 ps at SS at engine
-       flops) stand in ``signoff/pending``.
-     - ``make targets`` (flat clock, slew by sink group), which fails on the release layouts;
-       ``make targets-test`` with a report whose bank pins read 100 ps.
+       to 44 um away, and it drove 66 to 89 um of wire into the 25 fF RAM pin at the top of the
+       bank. The specification now states the slew each tree is built to (50 ps at SS in the
+       partition) and holds every sink clock pin to 60 ps at SS and FF. The partition was rebuilt
+       for release 1.1: the south row of banks is flipped so that its clock pins face the engine
+       band, each south bank's buffer joins the engine region below it, every leaf is a BUFx16f,
+       the tree is built without skew on purpose, and clock gate nets over 30 um are split
+       (``ch-route-3`` in runs/).
+     - ``make targets`` (flat clock, slew by sink group); ``make targets-test`` with a report whose
+       bank pins read 100 ps.

@@ -288,7 +288,9 @@ check in CI.
 Inside the partition the eight banks form four mirrored pairs whose pin edges face a shared 8 um
 channel, in a 2 x 2 block of pairs (about 83 x 84 um of macros without halos) against the north
 edge, because the fakeram pins all lie on one edge on M4 and the banks block only M1 to M4. The
-crossbar reaches them through the channels and on M5 and M6 over the banks. The engines sit in a
+south row is also flipped north to south, so that its clock pins, which lie at the top corner of an
+upright bank, come to the foot of the channels beside the engine band. The crossbar reaches the
+banks through the channels and on M5 and M6 over the banks. The engines sit in a
 band between the banks and the pin edge, the scheduler in the south-west by the sample pins, and
 the playlist, replay reader and gearbox in the south-east by the bitstream pins.
 
@@ -369,23 +371,23 @@ registers at the fast corner rests on that match, and so does the sign-off rule 
 lie within 30 ps of their mean arrival.
 
 Clock wires use double width and spacing, on M6 and M7 in the top and on M5 and M6 in a partition
-(DR-8). Clock buffers are LVT (DR-9). Note that on the released partition (ch-route-2) the router
-wrote every segment of the 75 clock nets with that rule at the default width, marked as taper, and
-the extracted resistance (about 19 ohm/um on M5) agrees, so the partition's clock wires are not
-double width. That stays open until the partition is rebuilt.
+(DR-8). Clock buffers are LVT (DR-9). Note that in the partition the router writes every segment of
+the clock nets with that rule at the default width, marked as taper, and the extracted resistance
+(about 19 ohm/um on M5) agrees, so the partition's clock wires are not double width. The router's
+setting that turns tapering off marks the nets but is not kept to, so this stays open.
 
 Each tree is built to a slew at the register clock pins at the slow corner. Inside a partition the
-tree builder aims at 50 ps. The nine RAM clock pins are not part of the builder's tree: each RAM
-has a BUFx16f of its own placed next to its clock pin, because a RAM clock pin (25 fF) loads as
-much as 40 flops. In the top the trunk, the H-tree, the leaves and the taps are placed buffers of
-fixed size, and the tap trees behind them are built to the tree builder's default aim, 37.5 ps at
-the slow corner. The flat clock report holds every sink clock pin of both levels (flops, clock
-gates and RAM clock pins) to 60 ps at SS and at FF, and fails over it. The 10 ps between the
-partition's aim and the limit is kept for routing, since the builder works on estimated wires.
-On the released partition the four south bank RAMs read up to 100.0 ps at SS and 93.1 ps at FF,
-and engine flops on ten leaf nets up to 66.2 ps at SS, so the report fails there until the
-partition is rebuilt (signoff/pending). The south banks' clock buffers were moved 23 to 44 um
-from their planned sites by the engine regions, and now drive 66 to 89 um of wire.
+tree builder aims at 50 ps, with a BUFx16f at every leaf and no skew on purpose. The nine RAM clock
+pins are not part of the builder's tree. Each RAM has a BUFx16f of its own 2 um from its clock pin,
+because a RAM clock pin (25 fF) loads as much as 40 flops, and the south banks' buffers stand in the
+top row of the engine region below them. A net of the builder whose clock gates spread over more
+than 30 um gives the east half of its gates to a copy of its driver on the same input. In the top
+the trunk, the H-tree, the leaves and the taps are placed buffers of fixed size, and the tap trees
+behind them are built to the tree builder's default aim, 37.5 ps at the slow corner, with leaves of
+at most 20 flops within 20 um so that the registers of one interface stay within 30 ps of each
+other. The flat clock report holds every sink clock pin of both levels (flops, clock gates and RAM
+clock pins) to 60 ps at SS and at FF, and fails over it. The 10 ps between the partition's aim and
+the limit is kept for routing, since the builder works on estimated wires.
 
 ============================================== ============ ======================================
 Clock figure                                   Budget       Derivation
@@ -402,9 +404,8 @@ Clock pin slew, every flop, gate and RAM       50 ps        partition tree's aim
 ============================================== ============ ======================================
 
 The wire estimate leaves 20 ps of the top's share, and the sum keeps 70 ps against the limit. We
-keep the split of DR-9. The flat insertion and skew report after the first clock trees of both
-levels checks it (planned). If the top exceeds its share, the partition's share is the one to
-shrink, since the sum has the margin.
+keep the split of DR-9. The flat clock report (``make targets``) checks it. If the top exceeds its
+share, the partition's share is the one to shrink, since the sum has the margin.
 
 ``clk_fabric`` has its own small tree at the north end of the east strip. In shift mode both clocks
 run at 10 ns, ``test_mode`` opens every clock gate and bypasses the core reset synchronizer, and no scan

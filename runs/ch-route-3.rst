@@ -60,5 +60,7 @@ Partition hold buffers              5.43%               5.14%
     clock gates                 240      0    42.6  u_ch3/g_engine[3].u_engine.g_slot[0].u_slot_gate.u_icg/CLK
     PASS  slow: clk_core skew inside u_ch0 50.9 ps (at most 60 ps)
 
+Global routing ended with one track of overflow on one edge, and the router with no violation.
+
 Not fixed: the clock wires with the double-width rule are still routed at the default width
 (taper). The router's setting that would keep them wide marks the nets but is not kept to.
