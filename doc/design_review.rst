@@ -229,8 +229,9 @@ A review of release 1.0 (commit a08238f) found four cases.
        checkerboard), and both the sign-off check and the project's grid solve are fed at the bumps,
        from the supply plan that the grid script reads. Over each partition, M7 joints stand
        9.5 um apart, with a bundle on the centre line (Power).
-     - ``make targets-ir`` (1.51% on ``top-grid-1``) and the sign-off drop check, which stays
-       open as a tool item at 2.64% because of its sink placement (runs/, signoff/pending).
+     - ``make targets-ir`` (1.52% on release 1.1, 1.51% on ``top-grid-1``) and the sign-off drop
+       check, which stays open as a tool item at 2.66% because of its sink placement (runs/,
+       signoff/pending).
    * - R-8
      - Test inputs that the project writes itself lie outside ``tests/cases``. The hand-written
        DEFs, LEF and clock and timing reports of the layout target tests sit in ``tests/targets``

@@ -423,8 +423,9 @@ figure is measured from the bumps to those pins.
 
 We scale the plan's logic power (35 mW per partition at 36,000 cells) by the six-engine cell count
 (35,198) to 34.2 mW, and add 28.8 mW of macros (3.5 mW per bank, 0.8 mW for the playlist, both
-estimates). That is 63.0 mW over 0.021 mm2. The partition's sign-off run measures 76.98 mW, or
-110 mA a rail, which is 3.7 W/mm2 or 5.2 A/mm2 at 0.7 V. The die carries 630 mW in all over
+estimates). That is 63.0 mW over 0.021 mm2. The partition's sign-off run measured 76.98 mW on
+release 1.0, or 110 mA a rail, which is 3.7 W/mm2 or 5.2 A/mm2 at 0.7 V; the rebuilt partition of
+release 1.1 measures 77.43 mW, 0.6% more, which the bump margin below covers. The die carries 630 mW in all over
 0.252 mm2, so the bump array is derived from the partition's density (DR-11).
 
 Mesh and bumps
@@ -478,16 +479,20 @@ straps of the top's rows to the mesh.
 Drop at the top
 ~~~~~~~~~~~~~~~
 
-Two figures are measured on the final layout (``top-grid-1`` in runs/), both fed at the bumps:
+Two figures are measured on the final layout of release 1.1 (the record run ahead of the
+release, ``release-1.1`` in runs/), both fed at the bumps and both measured to the partitions' M6
+pins, which the partition's own 1% holds at the supply (Power, above):
 
 * The project's own grid solve (``make targets-ir``) draws each partition's current evenly along its
-  pin straps, as the partition's cells draw it. It reads 1.51% at worst.
-* The sign-off drop check draws each partition's 110 mA a rail from the middle of each of its 26
-  pin straps. It reads 2.64% on VDD (``u_ch4``) and 2.22% on VSS (``u_ch0``), down from 4.28% and
-  3.98% on release 1.0. Our solve with that placement reads up to 3.05%, of which about 1 mV lies
-  in the pin strap between the bundle and the middle and 19 to 20 mV in the top's metal, where the
-  whole current of a partition converges on its centre line. With straps at the kit's maximum
-  width, this item stays open as a tool item (signoff/pending).
+  pin straps, as the partition's cells draw it. It reads 1.52% at worst (VSS at ``u_ch0``); 1.51% on
+  ``top-grid-1``.
+* The sign-off drop check draws each partition's 111 mA a rail from the middle of each of its 26
+  pin straps. It reads 2.66% on VDD (``u_ch4``) and 2.23% on VSS (``u_ch0``), against 4.28% and
+  3.98% on release 1.0 and 2.64% and 2.22% on ``top-grid-1``. Our solve with that placement on
+  ``top-grid-1`` reads up to 3.05%, of which about 1 mV lies in the pin strap between the bundle
+  and the middle and 19 to 20 mV in the top's metal, where the whole current of a partition
+  converges on its centre line. With straps at the kit's maximum width, this item stays open as a
+  tool item (signoff/pending).
 
 Budgets and checks
 ------------------

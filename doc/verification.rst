@@ -229,6 +229,20 @@ runs is 98.8% of lines and 98.3% of branches. The lines not reached include the 
 second write buffer entry and the port's ERROR from the ISSUE state when the core domain goes down
 while an access waits for the crossing.
 
+The partition's own draw (the channel bench, default seed) catches 29 of 30 over all modules and
+19 of 20 in control logic in the record run of release 1.1, against bars of 85% and 70%. Its two
+survivors have no test of their own yet, and are listed here as open weaknesses of the channel
+bench:
+
+* 15: bit 4 of the negative saturation value of x4 in the first step of engine 1 stuck at 1. It
+  shows only when the first step's x4 saturates negative in that engine, which no channel run is
+  known to reach; the channel bench has no run that drives an engine into overload, as the top
+  bench's registers run does.
+* 99: the output port's second reset register ``rst_ports_q`` stuck at 1, so that the output
+  registers leave reset one edge early. By reasoning, the units that feed those registers are
+  still in reset on that edge and give their reset values, so no port changes; this was not
+  proved.
+
 Other checks
 ------------
 

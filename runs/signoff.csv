@@ -2,35 +2,35 @@ name,figure,value
 sde_channel,bench_encode_bits_per_cycle,11.9051
 sde_channel,bench_encode_ideal_bits_per_cycle,12
 sde_channel,bench_stream_bits_per_cycle,16
-sde_channel,cell_area_um2,6686.93
+sde_channel,cell_area_um2,6701.84
 sde_channel,core_area_um2,20351.8
 sde_channel,die_area_um2,21000
 sde_channel,encode_rate_ratio,0.992092
 sde_channel,excepted_endpoints,0
 sde_channel,exceptions,4
-sde_channel,hold_slack_ns,0.009813
+sde_channel,hold_slack_ns,0.004493
 sde_channel,period_ns,0.909
-sde_channel,power_mw,76.9804
-sde_channel,setup_slack_ns,0.032404
+sde_channel,power_mw,77.4288
+sde_channel,setup_slack_ns,0.027458
 sde_channel,synth_cells,35212
 sde_channel,timed_endpoints,37664
-sde_channel,wire_length_um,400075
+sde_channel,wire_length_um,368450
 sde_top,bench_encode_bits_per_cycle,11.863
 sde_top,bench_encode_ideal_bits_per_cycle,12
 sde_top,bench_stream_bits_per_cycle,16
 sde_top,bench_trigger_latency_cycles,9
 sde_top,bench_trigger_latency_spread_cycles,0
-sde_top,cell_area_um2,4418.92
+sde_top,cell_area_um2,4520.18
 sde_top,core_area_um2,247519
 sde_top,die_area_um2,252102
 sde_top,die_aspect_ratio,1.99985
 sde_top,excepted_endpoints,4336
 sde_top,exceptions,16
-sde_top,hold_slack_ns,0.012134
+sde_top,hold_slack_ns,0.010485
 sde_top,max_delays_ns,10.909
 sde_top,period_ns,0.909
-sde_top,power_mw,630.357
-sde_top,setup_slack_ns,0.039655
-sde_top,synth_cells,18856
+sde_top,power_mw,634.25
+sde_top,setup_slack_ns,0.015709
+sde_top,synth_cells,19124
 sde_top,timed_endpoints,27021
-sde_top,wire_length_um,699381
+sde_top,wire_length_um,702393
