@@ -64,3 +64,9 @@ Global routing ended with one track of overflow on one edge, and the router with
 
 Not fixed: the clock wires with the double-width rule are still routed at the default width
 (taper). The router's setting that would keep them wide marks the nets but is not kept to.
+
+The routed partition, drawn from the final DEF of the build that recorded release 1.1 (520d654) with
+``flow/sde_channel/image.tcl``:
+
+.. image:: images/ch-route-3_sde_channel_final.png
+   :width: 100%

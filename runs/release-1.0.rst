@@ -120,5 +120,5 @@ Release runs
 Under the release bars nothing may be open, so the drop's tool row counts as a failure there.
 Every other check of the top passed, its recorded figures among them.
 
-.. image:: images/sde_top_merged.png
+.. image:: images/release-1.0_sde_top_merged.png
    :width: 100%

@@ -79,7 +79,7 @@ not judge rose from 300,096 to 576,176, nearly all of it V7.M8.AUX.2 at the new 
 0.06 um apart, and the ECO's router check failed on them; the plan's offsets now keep the outermost
 straps whole inside the core.
 
-.. image:: images/sde_top_supply.png
+.. image:: images/top-grid-1_sde_top_supply.png
    :width: 600
    :alt: the top's M8 and M9 mesh with the checkerboard of VDD (red) and VSS (black) bumps
 

@@ -87,7 +87,7 @@ Excerpt of sign-off on ``top-route-5``::
 
 Both rows were removed. The whole sign-off run of this layout is recorded separately.
 
-.. image:: images/sde_top_clock.png
+.. image:: images/top-route-5_sde_top_clock.png
    :width: 100%
 
 The designed part of ``clk_core`` on ``top-route-5``: the trunk from the south pin beside the PLL
