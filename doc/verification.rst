@@ -230,18 +230,27 @@ second write buffer entry and the port's ERROR from the ISSUE state when the cor
 while an access waits for the crossing.
 
 The partition's own draw (the channel bench, default seed) catches 29 of 30 over all modules and
-19 of 20 in control logic in the record run of release 1.1, against bars of 85% and 70%. Its two
-survivors have no test of their own yet, and are listed here as open weaknesses of the channel
-bench:
+19 of 20 in control logic in the record run of release 1.1, against bars of 85% and 70%. Neither of
+its two survivors can change a port under inputs that the specification allows, so no test is
+added for them:
 
-* 15: bit 4 of the negative saturation value of x4 in the first step of engine 1 stuck at 1. It
-  shows only when the first step's x4 saturates negative in that engine, which no channel run is
-  known to reach; the channel bench has no run that drives an engine into overload, as the top
-  bench's registers run does.
+* 15: bit 4 of the negative saturation value of x4 in the first step of engine 1 stuck at 1. The
+  fault sits on the first step of the candidate whose first bit is 1. That step saturates low only
+  when x4 is already below the negative rail, so the clamped first bit adds 2^23 to that
+  candidate's cost, and the candidate with first bit 0 wins by at least 8,388,592 even with the
+  fault. Nothing downstream reads the losing candidate's state. The saturation run already reaches
+  this case in engine 1. An SMT query over our own transcription of the engine's two steps (a
+  scratch check, not kept in the project) found no input or state for which the next state, the
+  bits or the clip flag differ, and found one when the same fault was put on the other candidate.
+  A side-by-side simulation of the channel and a faulty copy on random full-scale input with
+  resets saw the faulty value taken 259 times and no difference.
 * 99: the output port's second reset register ``rst_ports_q`` stuck at 1, so that the output
-  registers leave reset one edge early. By reasoning, the units that feed those registers are
-  still in reset on that edge and give their reset values, so no port changes; this was not
-  proved.
+  registers leave reset one edge early. On that edge their inputs are still cleared, because the
+  scheduler's ready is held by its own reset register and the register block and replay cleared
+  their outputs an edge before, provided ``rst_core_n`` was low for two edges. The specification
+  asks for 32 cycles. A side-by-side simulation (about 250 resets of 2 to 40 cycles, many during
+  replays or register accesses) saw no difference, and one-cycle resets, which the specification
+  does not allow, do show one. This is reasoning and simulation, not a proof.
 
 Other checks
 ------------
