@@ -247,7 +247,7 @@ A review of release 1.0 (commit a08238f) found four cases.
      - The release procedure records the figures with ``--record`` on a candidate commit first,
        commits them, and then runs ``make signoff`` without ``--record`` on a clean checkout of
        that commit (README, Release procedure).
-     - The next release run, whose manifest must name a plain commit. Not yet run.
+     - The release 1.1 run (runs/), whose hand-off manifest names the plain commit 520d654.
    * - R-10
      - At SS the flat clock report gives 33.0 ps at the clock pin of ``g_bank[0]`` of ``u_ch0`` and
        34.9 ps at ``g_bank[3]``, but 73.1 to 100.0 ps at ``g_bank[4]`` to ``g_bank[7]``, against
