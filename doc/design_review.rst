@@ -264,3 +264,53 @@ A review of release 1.0 (commit a08238f) found four cases.
        (``ch-route-3`` in runs/).
      - ``make targets`` (flat clock, slew by sink group); ``make targets-test`` with a report whose
        bank pins read 100 ps.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of the per-channel trigger delay, made as an ECO on release 1.1, was reviewed the same
+way before its RTL was written and fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-12
+     - With d_c up to 7, an entry of time T gave its first bits at T + 17, over the 16-cycle
+       budget. The bound covered only ``trig_in``.
+     - medium
+     - d_c is 0 to 6 and a written 7 is stored as 6, so the latency is at most n + 15 from
+       ``trig_in`` and T + 16 from an entry (interface specification, Trigger delay).
+     - The bench run ``test=delay_values``: every d_c from 0 to 6 and a write of 7 on every
+       channel, from ``trig_in`` and from an entry.
+   * - DR-13
+     - With channels 0 to 3 at d_c = 0 and 4 to 7 at 3, the spread is 3 cycles, and a workload run
+       that set such delays would fail the locked spread goal of 0.
+     - medium
+     - The delay is a programmed offset. The latency less d_c is equal on every channel, and the
+       workload runs that give the locked latency and spread keep the reset value.
+     - The workload run (latency 9, spread 0) and ``test=delay_values`` with eight different
+       delays, each channel at 9 + d_c (the ECO's latency goals).
+   * - DR-14
+     - At d_c = 2, a trigger issued at m and a write to 1 that lands before a trigger issued at
+       m + 1 reach the first station in one cycle and become one. A line built as a select on the
+       present d_c also drops a trigger in slot 0 when d_c is written to 0.
+     - low
+     - Slot 0 is ORed with the issue output gated by d_c = 0, each slot ORs its upstream slot with
+       its entry, and the interface specification states the merge rule for a lowered delay.
+     - ``test=delay_write``: a lower and a higher delay written in every cycle around a trigger in
+       flight.
+   * - DR-15
+     - Routing before the setup and hold repair leaves repair buffers without wires, and the filled
+       1.1 layout has no free sites for about 220 new cells with the rest locked.
+     - medium
+     - One round removes the fillers and opens incremental routing first, repairs before the
+       detailed route, and fills last. Every removed or moved cell is a [frozen] exception with its
+       reason (specification, Release 1.2: trigger delay ECO).
+     - The ECO's sign-off (routing, placement, frozen, lvs) and the CI's routing check on the
+       ECO's layout.

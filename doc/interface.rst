@@ -265,6 +265,9 @@ Byte address        Name             Access Content
 0x0028              SEQ_PUSH         W      pushes {SEQ_TIME, wdata[7:0]} into the queue
 0x002C              SEQ_STATUS       R      bits 3:0, entries queued (0 to 8)
 0x0030              SEQ_FLUSH        W      empties the queue
+0x0034              TRIG_DELAY       R/W    release 1.2: bits 4c + 2 : 4c, channel c's trigger delay d_c
+                                            in cycles (0 to 6, a written 7 is stored as 6), bits 4c + 3
+                                            read 0 and ignore writes
 0x1000 + 0x400 c    channel c        R/W    channel register a (0 to 255) at 0x1000 + 0x400 c + 4 a
 other                                       ERROR
 =================== ================ ====== ===========================================================
@@ -295,6 +298,31 @@ bits leave the ``bs_data`` pins at edge n + 9. Each cycle in which ``trig_in`` i
 trigger. A ``trig_in`` and an entry that reach the channels in the same cycle give each channel one
 trigger. The channels apply the rules of Collisions at the channel, and each counts its own
 TRIGGERS and MISSED_TRIGGERS.
+
+Trigger delay
+~~~~~~~~~~~~~
+
+Release 1.2 adds TRIG_DELAY, which delays each channel's triggers by d_c whole cycles of
+``clk_core`` to make up for cable lengths after the ``bs_data`` pins. With every d_c at its reset
+value of 0 the top behaves exactly as release 1.1.
+
+* A trigger for channel c from ``trig_in`` sampled high at edge n gives channel c's first valid
+  bits at edge n + 9 + d_c, at most n + 15. A trigger from an entry of time T gives them in the
+  cycle in which the timebase is T + 10 + d_c, at most T + 16.
+* The latency less d_c is the same on every channel, so with equal delays the channels stay
+  aligned.
+* A trigger is issued in the cycle that starts at edge n + 1 for ``trig_in`` sampled at edge n,
+  and in the cycle in which the timebase is T + 2 for an entry of time T. It takes the d_c held in
+  that cycle and keeps it, whatever is written later. A trigger in flight is never lost or
+  repeated by a write.
+* A TRIG_DELAY write takes effect at one rising edge E of ``clk_core``, after the write's data
+  phase starts and before ``ahb_hreadyout`` rises to end it. Triggers issued in the cycle that
+  starts at edge E and later take the new value, and those issued earlier the old one. For
+  ``trig_in`` the new value so applies from the trigger sampled at edge E - 1.
+* Two triggers for one channel that reach it in the same cycle give one trigger. This happens
+  when a ``trig_in`` and an entry coincide, as in release 1.1, and after a write that lowers d_c
+  by k, when a trigger issued k cycles after one in flight reaches the channel in the same cycle.
+  A write that raises d_c never merges triggers.
 
 Interrupt
 ~~~~~~~~~
@@ -328,6 +356,12 @@ TRIG_MASK write and ``trig_in``                         the old or the new mask 
 SEQ_LATE or SEQ_OVERFLOW event and its clear            stays set
 Register access and the background FLAGS poll           the access goes first, the poll waits
 Two masters' accesses                                   not possible, the port has one master
+TRIG_DELAY write and triggers in flight                 each keeps the d_c of its issue cycle
+TRIG_DELAY write and a trigger issued at edge E         the new d_c (given under Trigger delay)
+Two triggers for one channel that reach it in one cycle one trigger, also after a lowered d_c
+Core reset with triggers in flight                      every trigger in flight is cleared
+Fabric reset with triggers in flight                    they go on and reach the channels
+Fabric reset and a TRIG_DELAY write in flight           performed at most once, as any access
 ======================================================= ============================================
 
 Resets at the top
@@ -360,6 +394,8 @@ A core reset alone:
 * An access in flight completes with OKAY if its acknowledge reached the fabric side before the
   reset, and with ERROR otherwise. A write that ends with ERROR may have taken effect.
 * ``ahb_irq`` falls.
+* TRIG_DELAY clears, and every trigger issued before the reset and not yet at its channel is
+  cleared with it.
 
 A fabric reset alone:
 

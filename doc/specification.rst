@@ -541,3 +541,78 @@ Changes after the freeze:
 * The core reset's test bypass became a kept module in the same change, because synthesis had
   merged it into the reset logic, where the raw pin reached 969 core registers past the
   synchronizer in functional mode.
+
+Release 1.2: trigger delay ECO
+------------------------------
+
+Release 1.2 adds the per-channel trigger delay TRIG_DELAY (interface specification, Trigger delay)
+to the released top as a functional ECO. The partition, its layout and its sign-off stay as
+released in 1.1, and so do ``rtl/``, ``tb/``, ``model/`` and the 1.1 flow, so that make still
+rebuilds the 1.1 databases.
+
+Logic
+~~~~~
+
+``sde_trigger_delay`` sits between the sequencer's issue register and trigger station A of each
+channel, next to the sequencer in the east strip. Each channel has a line of six slots. An issued
+trigger enters slot d_c - 1, every slot takes its upstream neighbour ORed with what enters there,
+and station A takes slot 0 ORed with the issue output gated by d_c = 0. A trigger in the line
+therefore still leaves when d_c is lowered, down to 0, and two triggers that meet merge into one.
+The core reset clears the slots. TRIG_DELAY is a core-side register in ``sde_reg_core`` behind the
+existing crossing, like TRIG_MASK, and the slave maps its address.
+
+========================================= =========== ===========================================
+Item                                      Count       Basis
+========================================= =========== ===========================================
+Delay line flops                          48          8 channels x 6 slots
+TRIG_DELAY flops                          24          8 channels x 3 bits
+New gates and flops in the patch          about 500   synthesis of the patched RTL, see below
+========================================= =========== ===========================================
+
+The trigger latency becomes 9 + d_c edges from ``trig_in`` (at most 15) and T + 10 + d_c from an
+entry (at most 16), within the budget of 16. At d_c = 0 every path is that of release 1.1, and the
+workload runs that give the locked latency and spread figures keep the reset value.
+
+Method
+~~~~~~
+
+* The RTL, bench and model changes are patches in ``eco/trig_delay``. ``make eco-src`` applies them
+  to a copy under ``build/trig_delay/src``.
+* The patched top is synthesized with the release's script and settings. Synthesis maps unchanged
+  logic differently once anything changes, so the patch is found by function, not by structure:
+  both netlists are simulated from the same random values at the registers, ports and partition
+  pins that they share, and ABC's equivalence check then proves every input found unchanged. A
+  register input, partition pin or output port that differs is changed. The patched netlist's
+  fan-in cones of the changed inputs are copied, gates equal to released ones cell for cell are
+  reused, and the released gates that feed nothing unchanged are dead.
+* One round on the routed 1.1 database: fillers out and incremental global routing open; dead
+  gates removed and their idle drivers swept; new cells placed at the mean of their neighbours and
+  legalized with every other cell locked; new flops joined to the clock net of the nearest released
+  flop on an ungated ``clk_core`` branch and to its scan enable, and cut as one segment into the
+  core-domain chain at that flop; slew and capacitance, then setup and hold repaired in each mode,
+  by sizing and buffering alone and for hold only where it misses its margin; detailed placement of
+  new and resized cells; detailed routing, antenna repair, fill and supplies. The flow's final
+  stages then write the parasitics, netlist and GDS. Nothing is added after routing.
+* ``signoff/sde_top_trig_delay.toml`` signs off the result with the top's locked limits and supply
+  plan, the patched RTL as its design and the resynthesized patched netlist as its synthesis
+  netlist. Its [frozen] table keeps the released top's ports, pins, pin order, outline and
+  placement. The exceptions are the dead gates and their swept drivers, and the few cells that
+  legalization moved after a resize, each listed by name from the ECO's log. Fill cells are not
+  counted.
+
+Targets
+~~~~~~~
+
+================================= ================ ============================================
+Target                            Bound            Derivation
+================================= ================ ============================================
+Channel c's trigger latency       exactly 9 + d_c  the delay line adds d_c stages, at d_c = 0
+                                                   none; measured with eight different delays
+Cells added                       at most 800      about 500 patch cells, 10% repair buffers and
+                                                   a 40% allowance for the copied cones
+Start cells moved                 at most 10       only resized cells legalize; a moved start
+                                                   cell is one whose neighbour grew
+Trigger port register spread      at most 30 ps    the locked limit; new flops join existing
+                                                   taps, so the trigger interface's taps stay
+Every locked limit of the top     as released
+================================= ================ ============================================
