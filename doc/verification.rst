@@ -255,29 +255,86 @@ added for them:
 Other checks
 ------------
 
-Our own checks cover what the sign-off command does not. The first four run in ``make ci``.
+Our own checks cover what the sign-off command does not. ``make ci`` runs the model tests, the
+benches, coverage and mutants, the flow of both levels through the final layout, the early sign-off
+on the placed layouts, the netlist checks and the sign-off command's layout checks on the routed
+levels. ``make signoff`` clears both levels' build folders, runs the same flow, the whole sign-off
+at each level and then the same netlist checks, the targets on the routed layouts, the hold gap and
+the hand-off.
 
-* A four-state reset simulation of each level with the simulator (``tests/reset``, ``make
-  reset-sim-channel`` and ``make reset-sim-top``). The inputs are idle, each reset is held for its
-  minimum length with both clocks running, and every control output must be known and at its
-  specified idle value afterwards. The scan outputs are left out, because after stitching they
-  show the last register of a chain, which has no reset. Each level runs a second time without its
-  resets and must fail, which shows that the check can fail. CI runs it on the RTL, and it takes
-  the flow's netlists when they are named.
-* Equivalence of each level's last netlist from the flow to its RTL, by the equivalence checker,
-  with the channels as black boxes at the top. The make targets are in ``tools/``.
-* The floorplan and scan check of the placed partition (``flow/sde_channel/check_floorplan.py``).
-  It holds the layout to the outline, the utilization, the pin edge and layer, the macro positions
-  and orientations and the routing layers, and requires every scan flop on one of the eight chains
-  from ``scan_in`` to ``scan_out``.
-* The slack gate on the flow's timing reports of each level (``flow/check_slack.py``). It fails on
-  negative slack unless ``signoff/pending`` lists it, and on a report without slack figures.
-* A scan shift simulation through every chain of the netlist after stitching. Planned.
-* Flat timing across both levels, and the insertion, skew, clock pin slew, SLVT share and hold
-  buffer figures, by our own scripts on the routed layouts. Planned.
-* Coverage and mutants by the sign-off command, mutants from the first landing whose benches pass.
-* Both benches with the unit assertions bound in, and each assertion seen to fail on a faulty copy
-  of the RTL (``make bench-assertions`` and ``make bench-assertions-fail``, Unit assertions).
+=============================================== ============================================ ===================
+Check                                           Make target                                  Runs in
+=============================================== ============================================ ===================
+Four-state reset simulation of each level       ``reset-sim-channel``, ``reset-sim-top``     ``make ci``,
+                                                                                             ``make signoff``
+Scan shift through every chain of each level    ``scan-sim-channel``, ``scan-sim-top``       ``make ci``,
+                                                                                             ``make signoff``
+Equivalence of each level's last netlist        ``eqcheck-channel``, ``eqcheck-top``         ``make ci``,
+                                                                                             ``make signoff``
+Benches with the unit assertions bound in       ``bench-assertions``,                        ``make ci``,
+                                                ``bench-assertions-fail``                    ``make signoff``
+Floorplan and scan check of the placed          ``sde_channel-check``, in ``flow-ci``        ``make ci``,
+partition                                                                                    ``make signoff``
+Slack gate on the flow's timing reports         ``flow/check_slack.py``, in ``flow-ci``      ``make ci``,
+                                                                                             ``make signoff``
+Bump feed points against the supply plan        ``sde_top-bumps-check``                      ``make ci``
+Layout targets                                  ``targets-layout``                           ``make signoff``
+Flat timing across both levels                  ``targets-flat-timing``                      ``make signoff``
+Clock tree figures                              ``targets-clock``                            ``make signoff``
+Partition supply drop at the top                ``targets-ir``                               ``make signoff``
+Flow's hold slack against sign-off's            ``sde_top-hold-gap``                         ``make signoff``
+=============================================== ============================================ ===================
+
+* The reset simulation (``tests/reset``) holds each reset for its minimum length with both clocks
+  running and idle inputs, and every control output must then be known and at its specified idle
+  value. The scan outputs are left out, because after stitching they show the last register of a
+  chain, which has no reset. Each level runs a second time without its resets and must fail. Both
+  runs simulate the RTL, and the make targets take netlists when they are named.
+* The scan shift simulation (``tests/scan``) traces the chains in the last netlist of each level,
+  which ``make last-netlists`` writes from the newest layout stage, so after the flow it is the
+  routed netlist. A random pattern is shifted through every chain in shift mode, and each scan
+  output must repeat its input after the traced length. The top's trace follows its chains through
+  the eight partitions. The channel's run also checks two faults that must fail: a chain table with
+  chain 3 one flop longer, and a copy of the netlist with two scan inputs swapped. A missing netlist
+  fails.
+* Equivalence compares the same last netlists with their RTL, with the channels as black boxes at
+  the top. The make targets are in ``tools/``.
+* The bench assertion runs and their faults are described under Unit assertions.
+* The floorplan and scan check (``flow/sde_channel/check_floorplan.py``) holds the placed partition
+  to the outline, the utilization, the pin edge and layer, the macro positions and orientations and
+  the routing layers, and requires every scan flop on one of the eight chains from ``scan_in`` to
+  ``scan_out``.
+* The slack gate reads the partition's routed timing in both modes at SS and FF and the top's
+  placed timing on the partition views. It fails on negative slack unless ``signoff/pending`` lists
+  it, and on a report without slack figures.
+* The bump check writes the feed points from the supply plan again and compares them with the
+  committed ones that the top's sign-off configuration includes.
+* The targets (``signoff/scripts``) take both levels' final layouts. The flat timing and clock
+  reports read one copy of them taken at the start. In ``make signoff`` both also require extracted
+  parasitics at every level, and flat timing requires propagated clocks. ``make targets`` runs the
+  same four by hand, and times a level that has no extracted parasitics on estimates from its
+  placed DEF.
+
+  - Layout: the 2:1 die, the partition's utilization of 62% within 3%, channels of at most 12 um,
+    and hold buffers under 7% of cell area and SLVT at most 28% of cells at each level and in all.
+  - Flat timing: setup and hold in both modes at SS and FF on the flattened netlists with both
+    levels' parasitics, with the worst path of each interface class. At every partition pin it
+    also compares the hold that the top reads through the partition's fast timing view with the
+    flat hold.
+  - Clock tree: insertion from the root to every clock pin, skew inside each partition and across
+    the hierarchy, clock pin slew in every sink group at SS and FF, and the spread of clock arrival
+    at the port registers of every interface, against the limits of the specification.
+  - Partition supply drop: our own solve of the top's grid fed at the bumps, with each partition's
+    current drawn along its pin straps. It stands in for the sign-off command's drop item at the
+    top, which ``signoff/pending`` lists.
+
+* The hold gap sets the flow's hold slack at FF on the 200 worst endpoints of each mode against the
+  sign-off run's slack at the same endpoints. It reports the difference, and fails only when it
+  cannot match the endpoints.
+* The failing cases of the slack gate, the floorplan check and the targets (``tests/flow`` and
+  ``tests/targets``) run with the model tests in ``make ci``.
+* Coverage and mutants come from the sign-off command, in ``make ci`` and in the whole sign-off
+  run.
 
 Status
 ------
@@ -299,6 +356,6 @@ reset::
 
 The write sampled at the first edge after the reset had been answered OKAY and dropped. The run
 passes on the present RTL, and 12 seeds of it were run without a failure. The scan shift
-simulations of both levels, the four-state reset simulations, equivalence, flat timing and the
-clock figures run on the routed layouts in ``make ci`` and ``make signoff``; the runs table and
-the release record give their results.
+simulations and equivalence run on the routed layouts in ``make ci`` and ``make signoff``, and the
+four-state reset simulations on the RTL there. Flat timing and the clock figures run in
+``make signoff`` alone (Other checks). The runs table and the release record give their results.
