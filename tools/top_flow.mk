@@ -12,5 +12,8 @@ TOP_SYNTH_RUN = $(GATESYN) $(TOP_SYNTH_SCRIPT)
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile NUM_CORES=$(TOP_THREADS) OPENROAD_EXE=$(LAYPNR)
 TOP_PNR_RUN = $(LAYPNR) -exit -no_init -threads $(TOP_THREADS)
 
+# repair commands of the trigger delay ECO, with laypnr's own options
+ECO_REPAIR_TCL = tools/trig_delay_repair.tcl
+
 # pictures: the place and route tool draws none, so OpenROAD renders them offscreen
 TOP_IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
