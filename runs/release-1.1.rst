@@ -135,6 +135,21 @@ The whole run of the same build passed drc on its 519 windows, and levels, goals
 the release bars nothing may be open, so the drop's tool row counts as a failure there, and the
 top's release run cannot end better than SIGNOFF FAIL while that row stands.
 
+For review finding R-12 the top's release run was started again on the same build (a clean
+checkout of 520d654 with its build folder kept), with eight jobs, and left to finish. Its first
+hour shared the machine with the release 1.2 work, and drc alone took 5,048 s. It gave::
+
+    FAIL  ir           0 of 2 items passed, 1818 s
+            fail drop/VDD: 2.659 % (at most 2), 18.6 mV at u_ch4 (80.019, 75.653)
+            fail drop/VSS: 2.2311 % (at most 2), 15.6 mV at u_ch0 (80.019, 279.153)
+    PASS  drc          3 of 3 items passed, 5048 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL sde_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+So the top of release 1.1 fails the release bars on the drop's tool row alone.
+
 .. image:: images/release-1.1_sde_top_merged.png
    :width: 100%
 
