@@ -66,7 +66,7 @@ EQCHECK_ECO_DIR = $(EQCHECK_BUILD)/trig_delay
 EQCHECK_ECO_RTL = $(call EQCHECK_FILES,eco/trig_delay/design.json)
 EQCHECK_ECO_NETLIST ?= build/sde_top/orfs/results/asap7/sde_top/trig_delay/6_final.v
 
-.PHONY: eqcheck-eco
+.PHONY: equivalence-eco
 
 $(EQCHECK_ECO_DIR)/synth/synth.v: $(EQCHECK_ECO_RTL) $(EQCHECK_TOP_SDC) tools/top_gatesyn.tcl tools/eqcheck/synth_stages.tcl
 	rm -rf $(EQCHECK_ECO_DIR)/in/stages
@@ -81,6 +81,6 @@ $(EQCHECK_ECO_DIR)/in/ref.v: $(EQCHECK_ECO_RTL) eco/trig_delay/design.json
 	gatesyn ref --top sde_top --blackbox sde_channel $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $@.findings --threads $(EQCHECK_THREADS) -o $@ $(EQCHECK_ECO_RTL) > $(EQCHECK_ECO_DIR)/ref.log 2>&1
 
-eqcheck-eco: $(EQCHECK_ECO_NETLIST) $(EQCHECK_ECO_DIR)/in/ref.v $(EQCHECK_ECO_DIR)/synth/synth.v
+equivalence-eco: $(EQCHECK_ECO_NETLIST) $(EQCHECK_ECO_DIR)/in/ref.v $(EQCHECK_ECO_DIR)/synth/synth.v
 	tools/eqcheck/run.sh $(EQCHECK_ECO_DIR) sde_top $(EQCHECK_ECO_NETLIST) tools/eqcheck/sde_top.yaml \
 	  $(EQCHECK_THREADS) $(EQCHECK_WALL_S) $(EQCHECK_LIBS)
