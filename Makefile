@@ -13,8 +13,9 @@ PYTHON ?= python3
 -include tools/bench.mk
 -include tools/targets.mk
 -include flow/handoff.mk
+-include flow/trig_delay.mk
 
-.PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci handoff signoff clean
+.PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci eco-ci handoff signoff clean
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -69,12 +70,25 @@ checks-ci:
 	$(MAKE) scan-sim-channel scan-sim-top
 	$(MAKE) bench-assertions bench-assertions-fail
 
-ci: model-test bench mutants flow-ci early checks-ci layout-ci
+# RELEASE 1.2 ECO IN CI
+# The ECO's bench on the patched copy with the lock and design checks, the ECO stage on the routed
+# top, and the sign-off command's routing (which fails on an unrouted net), slack and frozen checks
+# on its result. The ECO's other layout checks run in make signoff.
+eco-ci:
+	$(MAKE) eco-src
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+	signoff run signoff/sde_top_trig_delay.toml --only lock,design,bench --out $(BUILD)/ci/sde_top_trig_delay.bench
+	$(MAKE) eco
+	signoff run signoff/sde_top_trig_delay.toml --only routing,slack,frozen -j 4 \
+	  --out $(BUILD)/ci/sde_top_trig_delay.layout
+
+ci: model-test bench mutants flow-ci early checks-ci layout-ci eco-ci
 
 # HAND-OFF VIEWS
 # The partition's abstract and one timing view a corner (those the top was built and signed off
 # with), both levels' final netlists with scan, parasitics, constraints and GDS files, and the clock
-# tree and flat timing reports of the targets, listed in a manifest.
+# tree and flat timing reports of the targets, listed in a manifest. From release 1.2 the top's views
+# and reports are those of the ECO'd top, and the manifest names the ECO.
 HANDOFF := $(BUILD)/handoff
 CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
 TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
@@ -94,17 +108,18 @@ handoff:
 	  $(BUILD)/sde_top/views/sde_channel_typical.lib $(BUILD)/sde_top/views/sde_channel_fast.lib \
 	  $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef flow/sdc/sde_channel_func.sdc flow/sdc/sde_channel_shift.sdc \
 	  $(HANDOFF)/sde_channel/
-	cp $(BUILD)/sde_top/final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef \
+	cp $(ECO_BUILD)/final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
 	  flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc $(HANDOFF)/sde_top/
-	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) \
-	  HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
+	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) HANDOFF_REPORTS=$(ECO_BUILD)/targets HANDOFF_ECO=$(ECO_NAME) \
+	  $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
 
 # WHOLE SIGN-OFF
 # Every level from a clean build to GDS, the sign-off command at each level, the project's own
-# checks and targets, the flow's hold gap against sign-off's, and the hand-off views. Each step runs
+# checks and targets, the flow's hold gap against sign-off's, the trigger delay ECO with its
+# sign-off and own checks, and the hand-off views. Each step runs
 # even when an earlier one failed, and the goal fails if any did.
 signoff:
-	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff
+	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff $(BUILD)/$(ECO_NAME)
 	$(MAKE) flow-ci
 	status=0; \
 	signoff run signoff/sde_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
@@ -112,6 +127,9 @@ signoff:
 	$(MAKE) checks-ci || status=1; \
 	$(MAKE) targets-signoff || status=1; \
 	$(MAKE) sde_top-hold-gap TOP_GAP_SIGNOFF=$(BUILD)/signoff/sde_top || status=1; \
+	$(MAKE) eco-src eco || status=1; \
+	signoff run signoff/sde_top_trig_delay.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top_trig_delay || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

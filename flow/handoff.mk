@@ -7,6 +7,8 @@ HANDOFF_TOP_RUN ?=
 HANDOFF_TOP_COMMIT ?=
 HANDOFF_CHANNEL_RUN ?=
 HANDOFF_CHANNEL_COMMIT ?=
+# The ECO whose top is handed over, if any.
+HANDOFF_ECO ?=
 
 HANDOFF_REPORT_FILES = clock.txt flat_clock_slow.txt flat_clock_fast.txt flat_timing.txt \
   $(foreach mode,func shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner).txt flat_timing_$(mode)_$(corner).paths) \
@@ -25,4 +27,5 @@ handoff-manifest:
 	done
 	$(HANDOFF_PYTHON) signoff/scripts/handoff_manifest.py --handoff $(HANDOFF) --runs runs/table.rst \
 	  $(if $(HANDOFF_TOP_RUN),--top-run $(HANDOFF_TOP_RUN) --top-commit $(HANDOFF_TOP_COMMIT)) \
-	  $(if $(HANDOFF_CHANNEL_RUN),--channel-run $(HANDOFF_CHANNEL_RUN) --channel-commit $(HANDOFF_CHANNEL_COMMIT))
+	  $(if $(HANDOFF_CHANNEL_RUN),--channel-run $(HANDOFF_CHANNEL_RUN) --channel-commit $(HANDOFF_CHANNEL_COMMIT)) \
+	  $(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO))

@@ -90,6 +90,7 @@ def main():
     for level in ("top", "channel"):
         parser.add_argument(f"--{level}-run", default="")
         parser.add_argument(f"--{level}-commit", default="")
+    parser.add_argument("--eco", default="", help="the ECO whose top is handed over")
     arguments = parser.parse_args()
 
     misses = []
@@ -105,6 +106,10 @@ def main():
             misses.append(f"{level}: no run and commit given or found in {arguments.runs}")
             run, commit = run or "-", commit or "-"
         runs[level] = (run, commit)
+    # The top's views come from its ECO'd layout, which the top's run rebuilds and the ECO patches.
+    if arguments.eco:
+        runs["sde_top"] = (f"{runs['sde_top'][0]} + ECO {arguments.eco}", runs["sde_top"][1])
+        print(f"NOTE  sde_top: the views are those of ECO {arguments.eco} on run {runs['sde_top'][0]}")
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "flow/sdc"],
                            capture_output=True, text=True).stdout.strip()
