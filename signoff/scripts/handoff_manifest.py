@@ -108,8 +108,8 @@ def main():
         runs[level] = (run, commit)
     # The top's views come from its ECO'd layout, which the top's run rebuilds and the ECO patches.
     if arguments.eco:
-        runs["sde_top"] = (f"{runs['sde_top'][0]} + ECO {arguments.eco}", runs["sde_top"][1])
         print(f"NOTE  sde_top: the views are those of ECO {arguments.eco} on run {runs['sde_top'][0]}")
+        runs["sde_top"] = (f"{runs['sde_top'][0]} + ECO {arguments.eco}", runs["sde_top"][1])
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", "flow/sdc"],
                            capture_output=True, text=True).stdout.strip()
