@@ -314,3 +314,40 @@ way before its RTL was written and fixed as below.
        reason (specification, Release 1.2: trigger delay ECO).
      - The ECO's sign-off (routing, placement, frozen, lvs) and the CI's routing check on the
        ECO's layout.
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 (commit 520d654) found three cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-11
+     - The verification plan's Other checks still listed the scan shift simulation and the flat
+       timing and clock figures as planned, though both run.
+     - low
+     - Other checks now has a table of every own check, its make target and where it runs.
+     - The Timbales-SDE verification plan, Other checks.
+   * - R-12
+     - The top's ``--release`` run was stopped at DRC window 266 of 519 and gave no verdict.
+     - low
+     - It was run again to its end on the release build: SIGNOFF FAIL with the drop's tool row as
+       its only failure, 29 checks passed and DRC clean. Release runs of later releases start
+       first on the release build, before other work.
+     - runs/release-1.1.rst, Release runs.
+   * - R-13
+     - The port register spread rose from 17.9 ps (release 1.0) to 27.9 ps at FF, 2.1 ps inside
+       its 30 ps limit, and no record named the interface or the cause.
+     - low
+     - The interface is ``u_ch1``'s bitstream station, split over two leaves that hang from
+       opposite halves of tap 2's tree, balanced at SS but 27 ps apart at FF; two more stations
+       share the cause. The release 1.2 ECO moves the three late leaves to the early halves: 3.0,
+       2.4 and 0.2 ps, and 14.9 ps at the widest interface.
+     - runs/td-eco.rst, Port register spread; ``make eco-checks`` (clock targets).

@@ -5,7 +5,8 @@ We verify the design against the Timbales-SDE interface specification with two s
 testbenches, one for the partition and one for the top, and against the reference model in
 ``model/sde_model``. Each bench drives only the ports, checks every output against its own model
 of the rules, and ends with BENCH PASS or BENCH FAIL. A run is one plusargs entry of a bench. The
-channel has eight runs and the top seven, all within the sign-off command's time budget.
+channel has eight runs and the top seven, all within the sign-off command's time budget. The
+release 1.2 ECO adds three top runs in a bench patch (Release 1.2 trigger delay).
 
 Reference model and cases
 -------------------------
@@ -252,6 +253,44 @@ added for them:
   replays or register accesses) saw no difference, and one-cycle resets, which the specification
   does not allow, do show one. This is reasoning and simulation, not a proof.
 
+Release 1.2 trigger delay
+-------------------------
+
+The ECO's bench is the top bench with the patch in ``eco/trig_delay``, written from the interface
+specification (Trigger delay), and it runs on the patched RTL copy. The seven runs of release 1.1
+run unchanged at the reset value of TRIG_DELAY, so the workload still measures latency 9 and
+spread 0. The registers run no longer counts 0x0034 as unmapped. Three runs are added, and the ten
+runs take 45 s together in the sign-off command, 5 s over its time budget.
+
+================ ==============================================================================
+Run              Content
+================ ==============================================================================
+delay_values     reset value; writes of every pattern with 7 stored as 6 and the reserved bits
+                 reading 0; refused sizes and offsets; every d_c from 0 to 6 and a write of 7 on
+                 every channel at once, then eight different delays rotated over the channels,
+                 each from ``trig_in`` and from an entry; ``trig_in`` and an entry in one issue
+                 cycle (one trigger) and one cycle apart (a missed trigger)
+delay_write      trials in which each channel gets a burst on ``trig_in``, one entry or two entries
+                 four cycles apart, and one write moves its d_c from an old to a new value, lower
+                 or higher; the write's edge E is swept over every cycle from one before to seven
+                 after the issue cycle, and each first bit, merge and counter step is checked
+                 against the delay of its issue cycle
+delay_resets     a core reset in each cycle from a trigger's issue to just before its bits at
+                 d_c = 6; a core reset in each core cycle of a TRIG_DELAY write and read, and a
+                 fabric reset in each fabric cycle of them, each with a trigger in flight; an
+                 access to TRIG_DELAY in the first cycle after each reset ends
+================ ==============================================================================
+
+delay_values prints ``trigger_delay_latency_chN_cycles`` for the round with d_c = c written on
+every channel (channel 7 written 7), and ``trigger_delay_offset_error_cycles``, the largest
+distance of any first bit in its rounds from 9 + d_c. The ECO's sign-off configuration holds them
+to 9 + d_c exactly and to 0.
+
+The ECO's mutant draw (the sign-off command's, default seed, on the patched RTL) meets both bars.
+Its one survivor is the same mutant as the default draw's survivor above, the inverted bit of an
+engine's second write buffer entry, which no run fills; no mutant in the new or changed logic
+survives.
+
 Other checks
 ------------
 
@@ -283,6 +322,10 @@ Flat timing across both levels                  ``targets-flat-timing``         
 Clock tree figures                              ``targets-clock``                            ``make signoff``
 Partition supply drop at the top                ``targets-ir``                               ``make signoff``
 Flow's hold slack against sign-off's            ``sde_top-hold-gap``                         ``make signoff``
+Release 1.2 ECO: patched model tests, bench,    ``eco-ci``                                   ``make ci``
+ECO stage, routing, slack and frozen checks
+Release 1.2 ECO: targets, equivalence to the    ``eco-checks``                               ``make signoff``
+patched RTL, reset and scan simulations
 =============================================== ============================================ ===================
 
 * The reset simulation (``tests/reset``) holds each reset for its minimum length with both clocks
@@ -335,6 +378,13 @@ Flow's hold slack against sign-off's            ``sde_top-hold-gap``            
   ``tests/targets``) run with the model tests in ``make ci``.
 * Coverage and mutants come from the sign-off command, in ``make ci`` and in the whole sign-off
   run.
+* The release 1.2 ECO's own checks take the ECO'd top in place of the released one: the same
+  targets (with the new flops in their clock sink groups), equivalence of its netlist to the
+  patched RTL, the reset simulation and the scan shift simulation through its 72 chains. The patch
+  plan's own proof (ABC's equivalence check of every input that it leaves unchanged) runs in the
+  ECO stage. CI runs the ECO stage too (about ten minutes) and the sign-off command's routing,
+  slack and frozen checks on it; the ECO's whole sign-off, its targets and these simulations run
+  in ``make signoff``.
 
 Status
 ------
