@@ -493,6 +493,7 @@ puts "eco: scan segment of [llength $segment] registers ends at $receiver"
 # their tap's tree, which the tree builder balanced at SS but not at FF (27.9 ps of spread at FF
 # on u_ch1's bitstream). Each late leaf moves to the net that drives the early leaf of its station,
 # found by a flop on each side.
+set moved_leaf_nets {}
 foreach {late_flop early_flop} {
   {g_lane\[1\].u_bs_station_a.q\[0\]$_SDFF_PP0_}  {g_lane\[1\].u_bs_station_a.q\[1\]$_SDFF_PP0_}
   {g_lane\[5\].u_ret_station_a.q\[9\]$_SDFF_PP0_} {g_lane\[5\].u_ret_station_a.q\[0\]$_SDFF_PP0_}
@@ -519,6 +520,7 @@ foreach {late_flop early_flop} {
     error "eco: $late_flop and $early_flop no longer hang from different branches"
   }
   puts "eco: leaf [$late_leaf getName] moved from [[$late_input getNet] getName] to [$early_net getName]"
+  lappend moved_leaf_nets [[$late_leaf findITerm Y] getNet]
   touch [$late_input getNet]
   $late_input disconnect
   $late_input connect $early_net
@@ -530,10 +532,33 @@ foreach {late_flop early_flop} {
 # earlier one's cells. Repairs keep to sizing and buffering, so the clock tree and the placement of
 # the cells that stay are not changed, and hold is repaired only where it misses the margin: the
 # released paths met sign-off, and padding them would only move more cells.
-# The timing repair's own options that keep cells in place live in the tool's hook.
+# A moved leaf's flops launch scan hops into flops on the other half of the tap's tree, where
+# this session's parasitics read up to 10 ps more hold than sign-off's (td-eco: 10.0 ps here,
+# 0.6 ps there). Their capture pins get the margin twice, as more hold uncertainty. The timing
+# repair's own options that keep cells in place live in the tool's hook.
+set hop_captures {}
+foreach leaf_net $moved_leaf_nets {
+  foreach sink [$leaf_net getITerms] {
+    if {[$sink isOutputSignal]} continue
+    set flop [$sink getInst]
+    foreach output [$flop getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        set capture [$load getInst]
+        if {[$load isInputSignal] && [string match SDFH* [[$capture getMaster] getName]]} {
+          lappend hop_captures "[$capture getName]/CLK"
+        }
+      }
+    }
+  }
+}
+set hop_captures [lsort -unique $hop_captures]
+puts "eco: [llength $hop_captures] flops take scan hops from the moved leaves"
+
 foreach sdc $::env(ECO_SDCS) {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_HOLD_MARGIN)}] [get_pins $hop_captures]
   repair_design
   source $::env(ECO_REPAIR_TCL)
 }
