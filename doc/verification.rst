@@ -286,6 +286,23 @@ every channel (channel 7 written 7), and ``trigger_delay_offset_error_cycles``, 
 distance of any first bit in its rounds from 9 + d_c. The ECO's sign-off configuration holds them
 to 9 + d_c exactly and to 0.
 
+Each new run fails on the release 1.1 RTL (692, 6 and 256 errors), and port-level faults put
+in front of the patched top (bits late, a channel a cycle late, TRIG_DELAY decoded as TRIG_MASK, a
+burst cycle dropped, a stretched ``trig_in``, an extra trigger after a core reset) each fail the
+check written for them. delay_write finds E without looking inside: it tries every edge from the
+write's data phase to ``ahb_hreadyout`` and fails when no single E explains all eight channels;
+on seed 8, 37 of its 38 trials pin E to one edge. Known weaknesses:
+
+* A core reset that left the lines shifting but uncleared would pass, since the lines empty
+  during the 32-cycle reset, and so would a leaked trigger in the channel's first two cycles.
+* "Performed at most once" under a fabric reset is checked as the register holding the old or the
+  new value, so a write done twice looks the same.
+* Where a core and a fabric edge coincide, the window for E can be one edge too wide.
+* One seed a run; both resets together are not run with TRIG_DELAY, and a ``trig_in`` meeting an
+  entry is run only at fixed delays.
+* The ten runs take 45 s together in the sign-off command, over its 40 s budget, which slows
+  gatesim and mutants.
+
 The ECO's mutant draw (the sign-off command's, default seed, on the patched RTL) meets both bars.
 Its one survivor is the same mutant as the default draw's survivor above, the inverted bit of an
 engine's second write buffer entry, which no run fills; no mutant in the new or changed logic
