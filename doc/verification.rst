@@ -303,7 +303,8 @@ on seed 8, 37 of its 38 trials pin E to one edge. Known weaknesses:
 * The ten runs take 45 s together in the sign-off command, over its 40 s budget, which slows
   gatesim and mutants.
 
-The ECO's mutant draw (the sign-off command's, default seed, on the patched RTL) meets both bars.
+The ECO's mutant draw (the sign-off command's, default seed, on the patched RTL) catches 29 of 30
+and 20 of 20 in control logic (run td-eco).
 Its one survivor is the same mutant as the default draw's survivor above, the inverted bit of an
 engine's second write buffer entry, which no run fills; no mutant in the new or changed logic
 survives.

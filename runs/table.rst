@@ -26,4 +26,5 @@ release-1.0  both        make signoff  a08238f      +39.7    0        +12.1     
 top-grid-1   top         final (GDS)   b6d65d7      +70.9    0        +11.0     0      0           mesh and bumps; drop in record
 ch-route-3   channel     final (GDS)   9bfd136      +31.1    0        +8.3      1      0           6,702, clock tree for R-10
 release-1.1  both        make signoff  520d654      +15.7    0        +10.5     0      0           top; channel as ch-route-3
+td-eco       top         ECO (GDS)     fe493dc      +15.0    0        +10.5     0      0           4,582, 602 cells added, 2 moved
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================

@@ -118,8 +118,32 @@ by one flop on each side: ``clkbuf_leaf_20`` and ``clkbuf_leaf_22`` of tap 2 to
 ``clknet_4_2__f_clk_core_tap_3``. The three interfaces then read 3.0, 2.4 and 0.2 ps at FF, and
 the widest interface is a partition's sample port registers at 14.9 ps.
 
-Not checked here
-----------------
+Sign-off
+--------
 
-The sign-off command's whole run of ``signoff/sde_top_trig_delay.toml`` is recorded in the runs
-table and in the release record. The drop item stays open as the tool row of ``signoff/pending``.
+``signoff run signoff/sde_top_trig_delay.toml -j 10 --record`` on this layout, the machine shared
+with a CI run for its last hour::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 149 changes
+    PASS  routing      6 of 6 items passed
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.659 % (at most 2), 18.6 mV at u_ch4 (80.019, 75.653) [open: tool: ...]
+            fail drop/VSS: 2.2311 % (at most 2), 15.6 mV at u_ch0 (80.019, 279.153) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed
+            note: survivor 30 (all): sde_engine.sv:267: bit 3 of the value after 'tail <= incoming;' inverted
+    PASS  drc          3 of 3 items passed, 4269 s
+    PASS  goals        25 of 25 items passed
+    SIGNOFF OPEN sde_top_trig_delay (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+Setup +15.0 ps at SS and hold +10.5 ps at FF (release 1.1's top: +15.7 and +10.5), 634.39 mW at
+the workload, 602 cells added, 147 removed, 17 resized, 2 moved and 1,267 nets rerouted, no DRC or
+router violation. The mutant draw catches 29 of 30 and 20 of 20 in control logic, and its one
+survivor is the engine's second write buffer entry (Verification plan). The goals hold every
+channel at 9 + d_c with no first bit off its delay in any round. An earlier whole run of the
+round before the hold fix read +0.6 ps of hold and failed its verdict on the drop item, whose
+pending row had been added after that run started.
+
+The release itself, one ``make signoff`` on a clean checkout with these figures committed and the
+``--release`` runs, has not been run yet.
