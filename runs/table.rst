@@ -27,4 +27,5 @@ top-grid-1   top         final (GDS)   b6d65d7      +70.9    0        +11.0     
 ch-route-3   channel     final (GDS)   9bfd136      +31.1    0        +8.3      1      0           6,702, clock tree for R-10
 release-1.1  both        make signoff  520d654      +15.7    0        +10.5     0      0           top; channel as ch-route-3
 td-eco       top         ECO (GDS)     fe493dc      +15.0    0        +10.5     0      0           4,582, 602 cells added, 2 moved
+release-1.2  both        make signoff  338a746      +15.0    0        +10.5     0      0           ECO'd top; channel as ch-route-3
 ===========  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================

@@ -146,4 +146,4 @@ round before the hold fix read +0.6 ps of hold and failed its verdict on the dro
 pending row had been added after that run started.
 
 The release itself, one ``make signoff`` on a clean checkout with these figures committed and the
-``--release`` runs, has not been run yet.
+``--release`` runs, had not been run when this record was written; it is ``runs/release-1.2.rst``.
