@@ -14,6 +14,7 @@ PYTHON ?= python3
 -include tools/targets.mk
 -include flow/handoff.mk
 -include flow/trig_delay.mk
+-include flow/release_1_3.mk
 
 .PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci eco-ci handoff signoff clean
 
