@@ -12,6 +12,7 @@ TARGETS_TOP_DEF ?= $(firstword $(wildcard build/sde_top/final.def build/sde_top/
 TARGETS_CHANNEL_DEF ?= $(firstword $(wildcard build/sde_channel/final.def build/sde_channel/3_place.def))
 TARGETS_PARTITION_LEF ?= build/sde_top/views/sde_channel.lef
 TARGETS_PARTITION_VIEWS ?= build/sde_top/views
+TARGETS_SOURCES ?= signoff/sde_top.power.toml
 TARGETS_TOP_NETLIST ?= $(wildcard $(TARGETS_TOP_RESULTS)/6_final.v)
 TARGETS_TOP_SPEF ?= $(wildcard $(TARGETS_TOP_RESULTS)/6_final.spef)
 TARGETS_CHANNEL_NETLIST ?= $(wildcard $(TARGETS_CHANNEL_RESULTS)/6_final.v)
@@ -136,7 +137,7 @@ targets-ir:
 	@if [ -z "$(TARGETS_CHANNEL_POWER_MW)" ]; then echo "FAIL  runs/signoff.csv has no power_mw for sde_channel"; exit 1; fi
 	OMP_NUM_THREADS=$(TARGETS_THREADS) OPENBLAS_NUM_THREADS=$(TARGETS_THREADS) \
 	$(TARGETS_PYTHON) signoff/scripts/partition_ir.py --def $(TARGETS_TOP_DEF) --lef $(TARGETS_PARTITION_LEF) \
-	  --sources signoff/sde_top.power.toml --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
+	  --sources $(TARGETS_SOURCES) --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
 	  cat $(TARGETS_BUILD)/partition_ir.txt; exit $$status
 
 targets:
