@@ -21,6 +21,7 @@ PYTHON ?= python3
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make signoff-1.1 signoff-1.2   the earlier tops' whole runs, after make signoff"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -115,23 +116,41 @@ handoff:
 	  $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
 
 # WHOLE SIGN-OFF
-# Every level from a clean build to GDS, the sign-off command at each level, the project's own
-# checks and targets, the flow's hold gap against sign-off's, the trigger delay ECO with its
-# sign-off and own checks, and the hand-off views. Each step runs
-# even when an earlier one failed, and the goal fails if any did.
+# Every level from a clean build to GDS with the trigger delay ECO, the sign-off command on the
+# partition and on the released top (release 1.3), the flow's own checks, the released top's own
+# checks and the hand-off views. Each step runs even when an earlier one failed, and the goal fails
+# if any did. The whole runs go one at a time, at SIGNOFF_JOBS each.
+SIGNOFF_JOBS ?= 6
+
 signoff:
 	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff $(BUILD)/$(ECO_NAME)
 	$(MAKE) flow-ci
 	status=0; \
-	signoff run signoff/sde_channel.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
-	signoff run signoff/sde_top.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top || status=1; \
+	$(MAKE) eco-src eco || status=1; \
+	signoff run signoff/sde_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
+	signoff run signoff/$(R13_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
 	$(MAKE) checks-ci || status=1; \
+	$(MAKE) r13-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# EARLIER TOPS
+# The whole runs of the release 1.1 top and of the release 1.2 ECO'd top, with their own checks, on
+# the layouts that make signoff built (both are rebuilt there, since 1.3 keeps the 1.2 layout).
+.PHONY: signoff-1.1 signoff-1.2
+
+signoff-1.1:
+	status=0; \
+	signoff run signoff/sde_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top || status=1; \
 	$(MAKE) targets-signoff || status=1; \
 	$(MAKE) sde_top-hold-gap TOP_GAP_SIGNOFF=$(BUILD)/signoff/sde_top || status=1; \
-	$(MAKE) eco-src eco || status=1; \
-	signoff run signoff/sde_top_trig_delay.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top_trig_delay || status=1; \
+	exit $$status
+
+signoff-1.2:
+	status=0; \
+	signoff run signoff/sde_top_trig_delay.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/sde_top_trig_delay || status=1; \
 	$(MAKE) eco-checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 clean:

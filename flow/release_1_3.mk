@@ -19,3 +19,35 @@ sde_top_1_3-bumps-check:
 	python3 flow/sde_top/bumps.py --plan flow/sde_top/supply_plan.tcl --feed landing --cut-pitch $(R13_CUT_PITCH) \
 	  --core $(R13_CORE) --out $(TOP_BUILD)/sde_top_1_3.power.toml
 	cmp $(TOP_BUILD)/sde_top_1_3.power.toml $(R13_SUPPLY)
+
+# OWN CHECKS OF THE RELEASED TOP
+# The ECO's checks on its layout (targets with the drop stand-in fed at one point a bump,
+# equivalence, reset and scan simulation), the drop stand-in again fed at the landings, the flow's
+# hold against the released top's sign-off, and the landing supply file against the floorplan.
+R13_NAME := sde_top_1_3
+R13_SIGNOFF := $(BUILD)/signoff/$(R13_NAME)
+R13_GAP_COUNT ?= 200
+
+.PHONY: r13-ir r13-hold-gap r13-checks
+
+r13-ir:
+	$(MAKE) targets-ir TARGETS_TOP_DEF=$(ECO_BUILD)/final.def TARGETS_BUILD=$(ECO_BUILD)/targets_landing \
+	  TARGETS_SOURCES=$(R13_SUPPLY)
+
+r13-hold-gap:
+	mkdir -p $(ECO_BUILD)/gap
+	for mode in func shift; do \
+	  HOLD_DB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef HOLD_SDC=flow/sdc/sde_top_$$mode.sdc \
+	  TOP_VIEWS=$(TOP_VIEWS) HOLD_COUNT=$(R13_GAP_COUNT) HOLD_REPORT=$(ECO_BUILD)/gap/flow_hold_$$mode.tsv \
+	    $(TOP_PNR_RUN) flow/sde_top/hold_endpoints.tcl > $(ECO_BUILD)/gap/hold_endpoints_$$mode.log 2>&1 || exit 1; \
+	  python3 flow/hold_gap.py --label $$mode --flow $(ECO_BUILD)/gap/flow_hold_$$mode.tsv \
+	    --signoff $(R13_SIGNOFF)/timing/$$mode/FF/sta.tsv || exit 1; \
+	done
+
+r13-checks:
+	status=0; \
+	$(MAKE) sde_top_1_3-bumps-check || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) r13-ir || status=1; \
+	$(MAKE) r13-hold-gap || status=1; \
+	exit $$status
