@@ -208,6 +208,40 @@ def build(units, cuts, stripes, vias, straps, sources, point=False):
     return network, feeds, strap_nodes
 
 
+def place_straps(units, placements, rects, height):
+    """Each partition's pin straps of one net in DEF units, and the placements whose orientation is not read."""
+    straps = []
+    unread = []
+    for name, (px, py, orient) in sorted(placements.items()):
+        if orient not in ("N", "FS"):
+            unread.append((name, orient))
+            continue
+        for lx0, ly0, lx1, ly1 in rects:
+            if orient == "FS":
+                ly0, ly1 = height - ly1, height - ly0
+            straps.append((px + round(lx0 * units), py + round(ly0 * units),
+                           px + round(lx1 * units), py + round(ly1 * units), name))
+    return straps, unread
+
+
+def load(network, strap_nodes, per_strap, units, net, point=False):
+    """The partitions' current at the strap nodes: at each strap's middle, or shared along it."""
+    inject = numpy.zeros(len(network.index))
+    for x0, y0, x1, y1, name, on_strap in strap_nodes:
+        if not on_strap:
+            raise Unreadable(f"{name}: a {net} pin strap at y {(y0 + y1) / 2 / units:.3f} um has no via")
+        if point:
+            middle = ("M6", (x0 + x1) // 2, (y0 + y1) // 2)
+            inject[network.index[middle]] += per_strap
+            continue
+        alongs = [along for along, _ in on_strap]
+        for k, (along, key) in enumerate(on_strap):
+            left = x0 if k == 0 else (alongs[k - 1] + along) / 2
+            right = x1 if k == len(alongs) - 1 else (along + alongs[k + 1]) / 2
+            inject[network.index[key]] += per_strap * (right - left) / (x1 - x0)
+    return inject
+
+
 def solve(network, feeds, inject, tolerance=1e-10, limit=200000):
     """Node voltages below the supply for the injected currents, the feed nodes held at the supply.
     Conjugate gradients with a diagonal preconditioner; raises if it does not converge."""
@@ -278,34 +312,14 @@ def main():
             print(f"FAIL  {net}: not in the DEF's supply nets, the partition's pins or the sources")
             failed = True
             continue
-        straps = []
-        for name, (px, py, orient) in sorted(placements.items()):
-            if orient not in ("N", "FS"):
-                print(f"FAIL  {name}: orientation {orient} is not read")
-                failed = True
-                continue
-            for lx0, ly0, lx1, ly1 in pins[net]:
-                if orient == "FS":
-                    ly0, ly1 = height - ly1, height - ly0
-                straps.append((px + round(lx0 * units), py + round(ly0 * units),
-                               px + round(lx1 * units), py + round(ly1 * units), name))
+        straps, unread = place_straps(units, placements, pins[net], height)
+        for name, orient in unread:
+            print(f"FAIL  {name}: orientation {orient} is not read")
+            failed = True
         try:
             network, feeds, strap_nodes = build(units, cuts, nets[net]["stripes"], nets[net]["vias"], straps,
                                                 sources[net], arguments.point)
-            inject = numpy.zeros(len(network.index))
-            per_strap = amps / len(pins[net])
-            for x0, y0, x1, y1, name, on_strap in strap_nodes:
-                if not on_strap:
-                    raise Unreadable(f"{name}: a {net} pin strap at y {(y0 + y1) / 2 / units:.3f} um has no via")
-                if arguments.point:
-                    middle = ("M6", (x0 + x1) // 2, (y0 + y1) // 2)
-                    inject[network.index[middle]] += per_strap
-                    continue
-                alongs = [along for along, _ in on_strap]
-                for k, (along, key) in enumerate(on_strap):
-                    left = x0 if k == 0 else (alongs[k - 1] + along) / 2
-                    right = x1 if k == len(alongs) - 1 else (along + alongs[k + 1]) / 2
-                    inject[network.index[key]] += per_strap * (right - left) / (x1 - x0)
+            inject = load(network, strap_nodes, amps / len(pins[net]), units, net, arguments.point)
             drop, steps = solve(network, feeds, inject)
         except Unreadable as error:
             print(f"FAIL  {net}: {error}")

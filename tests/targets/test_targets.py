@@ -404,3 +404,26 @@ def test_partition_ir_fails_without_a_rail(tmp_path):
     status, output = partition_ir(tmp_path, 5)
     assert status == 1
     assert "FAIL  VSS" in output
+
+
+def partition_ir_split(folder, *options):
+    return run("partition_ir_split.py", "--def", folder / "top.def", "--lef", folder / "part.lef",
+               "--sources", folder / "power.toml", "--power-mw", 5, "--split", "VDD:u_ch0", "VSS:u_ch0", *options)
+
+
+def test_partition_ir_split_parts_add_to_the_drop(tmp_path):
+    write_grid(tmp_path)
+    status, output = partition_ir_split(tmp_path)
+    assert status == 0, output
+    sums = [float(value) for value in re.findall(r"sum of parts +([\d.]+) mV", output)]
+    drops = [float(value) for value in re.findall(r"PASS  parts against the drop ([\d.]+) mV", output)]
+    assert len(sums) == 2 and sums == drops and min(sums) > 0
+    assert "DROP SPLIT PASS" in output
+
+
+def test_partition_ir_split_fails_without_sources(tmp_path):
+    write_grid(tmp_path)
+    (tmp_path / "power.toml").write_text("[power]\n")
+    status, output = partition_ir_split(tmp_path)
+    assert status == 1
+    assert "no power.sources" in output
