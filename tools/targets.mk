@@ -52,7 +52,7 @@ TARGETS_CLOCK_REPORTS = $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_BUILD)/fla
 TARGETS_STRICT ?=
 
 
-.PHONY: targets-ir
+.PHONY: targets-ir targets-ir-split
 .PHONY: targets targets-signoff targets-estimates targets-snapshot targets-flat-timing targets-clock targets-layout \
   targets-test
 
@@ -139,6 +139,24 @@ targets-ir:
 	$(TARGETS_PYTHON) signoff/scripts/partition_ir.py --def $(TARGETS_TOP_DEF) --lef $(TARGETS_PARTITION_LEF) \
 	  --sources $(TARGETS_SOURCES) --power-mw $(TARGETS_CHANNEL_POWER_MW) > $(TARGETS_BUILD)/partition_ir.txt; status=$$?; \
 	  cat $(TARGETS_BUILD)/partition_ir.txt; exit $$status
+
+# DROP SPLIT
+# The same grid with the sign-off check's sink, each strap's current at its middle, and the drop at
+# the worst node of u_ch4 (VDD), u_ch0 (VSS) and the worse east partition split by resistor class.
+# The one-point supply file always names the bumps for the spreading class, whichever file feeds.
+TARGETS_IR_SOURCES ?= signoff/sde_top.power.toml
+TARGETS_IR_BUMPS ?= signoff/sde_top.power.toml
+TARGETS_IR_SPLIT_OPTIONS ?= --extra-pairs 2 4 --feed-box --plan flow/sde_top/supply_plan.tcl
+TARGETS_IR_SPLIT_REPORT = $(TARGETS_BUILD)/partition_ir_split_$(basename $(notdir $(TARGETS_IR_SOURCES))).txt
+
+targets-ir-split:
+	mkdir -p $(TARGETS_BUILD)
+	@if [ -z "$(TARGETS_CHANNEL_POWER_MW)" ]; then echo "FAIL  runs/signoff.csv has no power_mw for sde_channel"; exit 1; fi
+	OMP_NUM_THREADS=$(TARGETS_THREADS) OPENBLAS_NUM_THREADS=$(TARGETS_THREADS) \
+	$(TARGETS_PYTHON) signoff/scripts/partition_ir_split.py --def $(TARGETS_TOP_DEF) --lef $(TARGETS_PARTITION_LEF) \
+	  --sources $(TARGETS_IR_SOURCES) --bumps $(TARGETS_IR_BUMPS) --power-mw $(TARGETS_CHANNEL_POWER_MW) \
+	  $(TARGETS_IR_SPLIT_OPTIONS) > $(TARGETS_IR_SPLIT_REPORT) 2>&1; status=$$?; \
+	  cat $(TARGETS_IR_SPLIT_REPORT); exit $$status
 
 targets:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) targets-snapshot
