@@ -1,6 +1,7 @@
 """Render the top's supply grid above the partitions (M7, M8, M9) and its bumps to PNG with KLayout.
 
 klayout -zz -r flow/images/supply_image.py -rd gds=GDS -rd sources=TOML -rd png=PNG -rd width=PIXELS
+    [-rd radius=UM]
 """
 import tomllib
 
@@ -10,6 +11,7 @@ gds = globals()["gds"]
 sources = globals()["sources"]
 png = globals()["png"]
 width = int(globals().get("width", "1200"))
+radius_um = float(globals().get("radius", "10"))
 
 # LAYERS
 # ASAP7 GDS numbers, from M7 up, with the bumps' landings drawn as outlines on top.
@@ -34,13 +36,14 @@ for number, colour in styles:
     view.insert_layer(view.end_layers(), node)
 
 # BUMPS
-# A 20 um landing around each feed point: VDD red, VSS black.
+# A circle around each feed point, by default the 20 um landing: VDD red, VSS black. A supply file
+# with many points a bump reads better with a small radius.
 with open(sources, "rb") as handle:
     points = tomllib.load(handle)["power"]["sources"]
 top = layout.top_cell()
 for layer_number, (net, colour) in enumerate((("VDD", 0xd02020), ("VSS", 0x000000)), 1001):
     layer = layout.layer(layer_number, 0)
-    radius = int(10.0 / layout.dbu)
+    radius = int(radius_um / layout.dbu)
     for _, x, y in points[net]:
         centre = pya.Point(int(x / layout.dbu), int(y / layout.dbu))
         top.shapes(layer).insert(pya.Polygon.ellipse(pya.Box(centre.x - radius, centre.y - radius,
