@@ -144,7 +144,7 @@ targets-ir:
 # The same grid with the sign-off check's sink, each strap's current at its middle, and the drop at
 # the worst node of u_ch4 (VDD), u_ch0 (VSS) and the worse east partition split by resistor class.
 # The one-point supply file always names the bumps for the spreading class, whichever file feeds.
-TARGETS_IR_SOURCES ?= signoff/sde_top.power.toml
+TARGETS_IR_SOURCES ?= $(TARGETS_SOURCES)
 TARGETS_IR_BUMPS ?= signoff/sde_top.power.toml
 TARGETS_IR_SPLIT_OPTIONS ?= --extra-pairs 2 4 --feed-box --plan flow/sde_top/supply_plan.tcl
 TARGETS_IR_SPLIT_REPORT = $(TARGETS_BUILD)/partition_ir_split_$(basename $(notdir $(TARGETS_IR_SOURCES))).txt
