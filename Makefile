@@ -90,7 +90,8 @@ ci: model-test bench mutants flow-ci early checks-ci layout-ci eco-ci
 # The partition's abstract and one timing view a corner (those the top was built and signed off
 # with), both levels' final netlists with scan, parasitics, constraints and GDS files, and the clock
 # tree and flat timing reports of the targets, listed in a manifest. From release 1.2 the top's views
-# and reports are those of the ECO'd top, and the manifest names the ECO.
+# and reports are those of the ECO'd top, and the manifest names the ECO. From release 1.3 the top's
+# feed points at the bumps' landings go with them, as the integration notes' bump interface.
 HANDOFF := $(BUILD)/handoff
 CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
 TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
@@ -112,13 +113,14 @@ handoff:
 	  $(HANDOFF)/sde_channel/
 	cp $(ECO_BUILD)/final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
 	  flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc $(HANDOFF)/sde_top/
+	cp $(R13_SUPPLY) $(HANDOFF)/sde_top/bump_feed_points.toml
 	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) HANDOFF_REPORTS=$(ECO_BUILD)/targets HANDOFF_ECO=$(ECO_NAME) \
 	  $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
 
 # WHOLE SIGN-OFF
 # Every level from a clean build to GDS with the trigger delay ECO, the sign-off command on the
-# partition and on the released top (release 1.3), the flow's own checks, the released top's own
-# checks and the hand-off views. Each step runs even when an earlier one failed, and the goal fails
+# partition and on the released top (release 1.3), its drop check again with one point a bump, the
+# flow's own checks, the released top's own checks and the hand-off views. Each step runs even when an earlier one failed, and the goal fails
 # if any did. The whole runs go one at a time, at SIGNOFF_JOBS each.
 SIGNOFF_JOBS ?= 6
 
@@ -129,6 +131,7 @@ signoff:
 	$(MAKE) eco-src eco || status=1; \
 	signoff run signoff/sde_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
 	signoff run signoff/$(R13_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	$(MAKE) r13-one-point || status=1; \
 	$(MAKE) checks-ci || status=1; \
 	$(MAKE) r13-checks || status=1; \
 	$(MAKE) handoff || status=1; \

@@ -22,17 +22,37 @@ sde_top_1_3-bumps-check:
 
 # OWN CHECKS OF THE RELEASED TOP
 # The ECO's checks on its layout (targets with the drop stand-in fed at one point a bump,
-# equivalence, reset and scan simulation), the drop stand-in again fed at the landings, the flow's
-# hold against the released top's sign-off, and the landing supply file against the floorplan.
+# equivalence, reset and scan simulation), the drop stand-in again fed at the landings, the split of
+# the drop with the check's sink under both feeds, the check's drop at every partition under both
+# feeds, the flow's hold against the released top's sign-off, and the landing supply file against
+# the floorplan.
 R13_NAME := sde_top_1_3
 R13_SIGNOFF := $(BUILD)/signoff/$(R13_NAME)
 R13_GAP_COUNT ?= 200
 
-.PHONY: r13-ir r13-hold-gap r13-checks
+.PHONY: r13-ir r13-hold-gap r13-checks r13-one-point r13-drop-table
+
+# DROP UNDER BOTH FEEDS
+# The drop check alone under the release 1.2 configuration, one point a bump, on the same layout,
+# and the drop at every partition from both runs' voltage files.
+R13_ONE_POINT := $(BUILD)/signoff/$(R13_NAME).one_point
+
+r13-one-point:
+	signoff run signoff/sde_top_trig_delay.toml --only ir -j $(SIGNOFF_JOBS) --out $(R13_ONE_POINT)
+
+r13-drop-table:
+	python3 signoff/scripts/drop_table.py --run landing $(R13_SIGNOFF) --run "one point" $(R13_ONE_POINT) \
+	  > $(ECO_BUILD)/drop_table.txt; status=$$?; cat $(ECO_BUILD)/drop_table.txt; exit $$status
 
 r13-ir:
+	status=0; \
 	$(MAKE) targets-ir TARGETS_TOP_DEF=$(ECO_BUILD)/final.def TARGETS_BUILD=$(ECO_BUILD)/targets_landing \
-	  TARGETS_SOURCES=$(R13_SUPPLY)
+	  TARGETS_SOURCES=$(R13_SUPPLY) || status=1; \
+	for sources in signoff/sde_top.power.toml $(R13_SUPPLY); do \
+	  $(MAKE) targets-ir-split TARGETS_TOP_DEF=$(ECO_BUILD)/final.def TARGETS_BUILD=$(ECO_BUILD)/targets_landing \
+	    TARGETS_SOURCES=$$sources || status=1; \
+	done; \
+	exit $$status
 
 r13-hold-gap:
 	mkdir -p $(ECO_BUILD)/gap
@@ -49,5 +69,6 @@ r13-checks:
 	$(MAKE) sde_top_1_3-bumps-check || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) r13-ir || status=1; \
+	$(MAKE) r13-drop-table || status=1; \
 	$(MAKE) r13-hold-gap || status=1; \
 	exit $$status
