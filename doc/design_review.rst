@@ -351,3 +351,65 @@ A review of release 1.1 (commit 520d654) found three cases.
        share the cause. The release 1.2 ECO moves the three late leaves to the early halves: 3.0,
        2.4 and 0.2 ps, and 14.9 ps at the widest interface.
      - runs/td-eco.rst, Port register spread; ``make eco-checks`` (clock targets).
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for the top's drop at sign-off was reviewed the same way before its work began and fixed
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-16
+     - Bump columns on every partition centre line, with rows re-phased for each partition row at
+       a 40 um minimum pitch, fit 135 bumps at most (152 with the columns alone) against 160, about
+       13.5 mA a bump in place of 11.3, and leave the second net 63 to 79 um from ``u_ch4``'s outer
+       corner against 55 um.
+     - high
+     - The array keeps its 160 bumps on the release 1.1 grid, and nothing is re-phased.
+     - The released top's drop item, and our solve with the check's sink at every partition
+       (run record ``top-ir-split``), with the distances at every outer corner.
+   * - DR-17
+     - Several feed points a bump change the model, not the layout, and the sign-off notes show
+       one point a bump at 2.7% against 1.3% for points under a pad, so the feed alone could turn
+       the verdict.
+     - high
+     - The chip draws the landing and its cuts, and one point on one strap is not what it builds.
+       The feed follows the interface that the integration notes require of the chip, stated with
+       its figures (20 um landing, every strap of the net whose centre line lies under it, cut
+       groups at most 2 um apart). The figure with one point a bump is reported beside it in the
+       specification, the run records and the README, the layout levers are judged on that
+       figure, and the earlier releases keep their records and their one-point configurations.
+     - The released top's whole sign-off (``sde_top_1_3``), our solve under both feeds (``make
+       r13-checks``), and the integration notes (Power, Bump interface).
+   * - DR-18
+     - V6 and V7 stand at every crossing at their densest pitch, about 0.05 ohm a crossing, so
+       denser cuts save about 0.1 mV against the 4.6 mV needed.
+     - medium
+     - Cuts are no lever unless the split shows more than 1 mV in them. It shows 0.42 mV in all
+       cuts together at ``u_ch4`` (V6 0.27, V7 0.05, V8 0.10 mV), so no cut was changed.
+     - The split in run record ``top-ir-split``.
+   * - DR-19
+     - More bundle pairs over the south partitions take M7 tracks beside the scan port nets, an
+       ECO's detailed route also moves neighbouring nets, and the top's hold margin is +10.5 ps
+       at sign-off; a [frozen] table of ports, pins, outline and placement would not see a moved
+       clock wire.
+     - medium
+     - A grid ECO would reroute only displaced nets, under a [frozen] table that also keeps the
+       netlist, the clock tree and M1 to M6. The split shows no layout lever worth more than
+       0.13 mV, so no grid ECO was made and the released top is the routed 1.2 layout unchanged.
+     - The split and the what-if of two and four more pairs in run record ``top-ir-split``; the
+       released top's [frozen] check against the 1.1 database, as in release 1.2.
+   * - DR-20
+     - M7 straps cannot be wider than 0.544 um in the technology LEF, which the joints already use.
+     - low
+     - Only more pairs of 0.544 um would be added. Four more pairs beside every bundle save
+       0.12 to 0.13 mV in our solve, so none were added.
+     - The what-if in run record ``top-ir-split``.

@@ -75,17 +75,27 @@ Power
 
 The partition's static drop is held to 1% of the supply inside its own grid, and the top grid to
 2%, so the two add to the limit of 3% per rail. The top's M7 straps cross the partition's M6
-supply pins and join them to the M8 and M9 mesh. The M9 straps (1.6 um wide, 21.6 um apart, 33 for each of VDD and VSS) are the top's supply
-pins, and the drop is judged with the supply held along them, where the bump array lands.
-The macro powers used for the drop (3.5 mW per bank, 0.8 mW for the
-playlist) are estimates.
+supply pins and join them to a mesh of 2 um M8 and M9 straps, a VDD and a VSS strap every 6 um on
+both layers. The top's supply pins are the M9 straps, and the chip feeds them from 80 VDD and 80
+VSS micro-bumps on a 40 um checkerboard (the specification, Mesh and bumps, gives the positions).
+The macro powers used for the drop (3.5 mW per bank, 0.8 mW for the playlist) are estimates.
 
-At the top, the sign-off drop check draws each partition's current (76.98 mW, its own run's
-power) from one node at the partition's centre and reads about 4%, which no partition draws. The
-project's own solve of the top's M6 to M9 network, with the current drawn evenly along the
-partition's pin straps (``make targets-ir``), reads 1.74% at most on ``top-route-5``; the worst
-place is the north edge of a north-row partition, beyond the last M8 strap. The RAMs have a
-typical view only, so every timing and power figure that rests on them is an estimate.
+Bump interface
+~~~~~~~~~~~~~~
+
+The top is signed off from release 1.3 with each bump feeding its straps over its landing. The chip
+must therefore build every supply bump as follows:
+
+* a 20 um square landing, centred on the bump's position;
+* cuts from the landing to every M9 strap of the bump's net whose centre line lies under the
+  landing (three or four straps), over the strap's full 2 um width and along the landing's whole
+  20 um, with at most 2 um between cut groups.
+
+The top's sign-off then reads 1.36% on VDD and 1.21% on VSS at worst, against the top's 2%
+(release 1.3 record). A bump that reaches one strap at one point would give 2.66% and 2.23%, as the
+release 1.2 record shows, so a chip that cannot build the interface above must run the top's drop
+again with its own feed. The landing and its cuts lie above the top's M9 and are not in the top's
+GDS.
 
 Scan
 ----
@@ -125,6 +135,8 @@ File                                           Level         Corner             
 ``LEVEL/6_final.v`` (final, with scan)         both          \-                 \-
 ``LEVEL/6_final.spef``                         both          \-                 \-
 ``LEVEL/LEVEL_MODE.sdc``                       both          \-                 func, shift
+``sde_top/bump_feed_points.toml`` (the bump    top           \-                 \-
+interface's feed points)
 ``reports/flat_clock_CORNER.txt``,             flat          slow, fast         func
 ``reports/clock.txt``
 ``reports/flat_timing_MODE_CORNER.txt`` and    flat          slow, fast         func, shift

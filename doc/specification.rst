@@ -443,9 +443,13 @@ tenth of the pitch, a finite-difference solution of one bump cell gives a worst 
 4 mV to the M7 joints and vias. At 5.2 A/mm2 and 1.2 ohm per square this allows p of at most 74 um
 a net. Each bump is a single feed point on one strap rather than a feed area, so we keep margin and
 use micro-bumps on a 40 um grid with the two nets in a checkerboard, which gives each net one bump
-per 3,200 um2 (an equivalent pitch of 57 um). The array covers the whole die, so that the
-partitions' outer corners have bumps of both nets within 30 um. The earlier plan of 90 um a net
-assumed 40% strap coverage, which the kit's width and spacing rules for M8 and M9 do not allow.
+per 3,200 um2 (an equivalent pitch of 57 um). The array covers the whole die. At 13 of the 16
+outer corners of the partitions (those on the die's north and south edges) the nearest bump of
+each net stands within 28 um. At the other three the checkerboard leaves the nearest bump of one
+net 54.5 um away: VSS at ``u_ch0``'s north-west and ``u_ch4``'s south-west corner, and VDD at
+``u_ch7``'s south-east corner, whose bump the keep-out removes (run record ``top-ir-split``). The
+earlier plan of 90 um a net assumed 40% strap coverage, which the kit's width and spacing rules for
+M8 and M9 do not allow.
 
 =============================== ============================================================
 Bump array                      Value
@@ -454,7 +458,9 @@ Grid                            40 um in x and y, 18 columns by 9 rows
 First bump (VDD)                x = 20 um, y = 17.5 um from the die origin
 Nets                            checkerboard: VDD where column plus row is even, else VSS
 Landing                         20 um, on M9
-Feed point                      the centre line of the nearest M9 strap of the bump's net
+Feed point                      releases 1.1 and 1.2: the centre line of the nearest M9
+                                strap of the bump's net; from release 1.3: the bump
+                                interface (Release 1.3, below)
 Keep-out                        none over the PLL corner (x at least 650 um, y at most 45 um)
 Count                           80 VDD and 80 VSS
 =============================== ============================================================
@@ -463,7 +469,7 @@ The grid script (``flow/sde_top/pdn.tcl``) draws the mesh from the supply plan
 (``flow/sde_top/supply_plan.tcl``), and ``flow/sde_top/bumps.py`` writes the same bumps as the
 sign-off feed points (``signoff/sde_top.power.toml``). The M9 landing pads and the cuts from a bump
 to its straps belong to the package interface and are not drawn, since sign-off allows no supply
-above M9.
+above M9. Release 1.3 states that interface as a requirement on the chip.
 
 Joints over the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -616,3 +622,46 @@ Trigger port register spread      at most 30 ps    the locked limit; new flops j
                                                    taps, so the trigger interface's taps stay
 Every locked limit of the top     as released
 ================================= ================ ============================================
+
+Release 1.3: the top's supply drop at sign-off
+----------------------------------------------
+
+Release 1.2 signs off everything at the top but the static drop, which the sign-off check reads at
+2.66% on VDD (``u_ch4``) and 2.23% on VSS (``u_ch0``) against the top's 2%. Release 1.0's straps and
+release 1.1's mesh with its 160-bump array were the first two attempts. Release 1.3 keeps the locked
+limits, the 1% and 2% shares, the partition and its power, the bump array and the check's sink
+model (each partition's current at the middle of each of its M6 pin straps), and changes how the
+bumps feed the top's M9.
+
+Bump interface
+~~~~~~~~~~~~~~
+
+A supply micro-bump lands on a 20 um square pad that the chip draws above the top's M9, and the pad
+reaches the M9 straps below it through cuts. Since no supply may be drawn above M9 in the top, the
+landing and its cuts are not in the top's layout, and the top's sign-off models them as feed
+points. A single point on one 2 um strap, as in releases 1.1 and 1.2, is not what the chip builds.
+ASAP7's M9 is thin (0.40 ohm per square at sign-off), so the width over which a bump feeds the mesh
+counts.
+
+From release 1.3 the chip must build every supply bump's interface as follows, and the top is signed
+off with that feed:
+
+======================================= ==========================================================
+Item                                    Requirement
+======================================= ==========================================================
+Landing                                 20 um square, centred on the bump (positions as in the
+                                        bump array table above)
+Straps joined                           every M9 strap of the bump's net whose centre line lies
+                                        under the landing, within 10 um of the bump's centre in x
+Cuts                                    over the strap's full 2 um width, along the landing's whole
+                                        20 um, with at most 2 um between cut groups
+Feed points at sign-off                 one every 2 um along each strap joined, 10 a strap
+======================================= ==========================================================
+
+The straps stand 6 um apart a net, so a 20 um landing covers three or four straps of its net: 54 + 54
+bumps join three and 26 + 26 join four. The east column's VSS bumps lose the fourth strap, which
+the core cannot hold, so the feed has 2,660 VDD and 2,620 VSS points. The sign-off check gives
+each point a 2 um square source on M9, so the points tile each strap under the landing.
+``flow/sde_top/bumps.py --feed landing`` writes them from the supply plan into
+``signoff/sde_top_1_3.power.toml``, and the release 1.1 and 1.2 configurations keep their one point
+a bump. The integration notes state the interface as a requirement on the chip.

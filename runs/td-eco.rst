@@ -46,9 +46,10 @@ Layout trials
 
 * The round that moved three clock leaves for review finding R-13 (below) read +0.6 ps of hold
   at sign-off, on a scan hop from a flop of the moved ``clkbuf_leaf_22`` to one on leaf 21, which
-  now hang from opposite halves of tap 2's tree. This session read the same path at exactly its
-  10 ps margin: its parasitics gave ``clkbuf_2_1_0`` 47.9 ps and leaf 21 28.9 ps, sign-off's 54.6
-  and 31.5 ps. The capture pins of the 29 flops that take scan hops from the moved leaves now get
+  now hang from opposite halves of tap 2's tree. The ECO script's hold repair (``repair_timing``
+  in the ECO's session of the router, timed with the released top's parasitics from the flow's
+  final stage, ``6_final.spef``) read the same path at exactly its 10 ps margin: that timing gave
+  ``clkbuf_2_1_0`` 47.9 ps and leaf 21 28.9 ps, where sign-off's extraction gave 54.6 and 31.5 ps. The capture pins of the 29 flops that take scan hops from the moved leaves now get
   the margin twice, as more hold uncertainty in the repair: 17 hold buffers in place of 10, and
   the worst hold at sign-off is again the released top's +10.5 ps.
 
