@@ -665,3 +665,57 @@ each point a 2 um square source on M9, so the points tile each strap under the l
 ``flow/sde_top/bumps.py --feed landing`` writes them from the supply plan into
 ``signoff/sde_top_1_3.power.toml``, and the release 1.1 and 1.2 configurations keep their one point
 a bump. The integration notes state the interface as a requirement on the chip.
+
+Drop under both feeds
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off drop check on the release 1.2 layout, at each partition's node (the middle of the pin
+strap nearest its centre), in mV. The landing figures are from run ``r13-landing`` (the check
+alone, with ``signoff/sde_top_1_3.toml``), the one-point figures from the ECO'd top's whole run of
+release 1.2. The check's worst node on each net lies inside a partition, at 9.54 mV on VDD
+(``u_ch5``) and 8.46 mV on VSS (``u_ch2``) under the landing.
+
+=========  ===============  ===============  ===============  ===============
+Partition  VDD, landing     VSS, landing     VDD, one point   VSS, one point
+=========  ===============  ===============  ===============  ===============
+u_ch0      8.69             7.78             18.26            15.62
+u_ch1      9.49             7.78             18.07            14.76
+u_ch2      8.57             8.46             17.28            15.35
+u_ch3      8.59             7.66             17.60            15.22
+u_ch4      8.75             7.76             18.61            15.53
+u_ch5      9.54             7.74             18.48            14.67
+u_ch6      8.62             8.41             17.73            15.24
+u_ch7      8.65             7.65             18.09            15.17
+Worst      9.54 (1.363%)    8.46 (1.209%)    18.61 (2.659%)   15.62 (2.231%)
+=========  ===============  ===============  ===============  ===============
+
+Under the landing the top meets its 2% (14 mV) on both nets with 4.5 mV to spare, and with the
+partition's own 0.82% the rail stays under 2.2% of the 3%. With one point a bump it would not.
+
+Where the drop lies
+~~~~~~~~~~~~~~~~~~~
+
+Our grid solve, set to the check's sink model, splits the drop at a node exactly into parts by
+resistor class, by reciprocity (run record ``top-ir-split``). At ``u_ch4``'s worst VDD node, with
+one point a bump, 10.1 of 20.7 mV lie in M8, the only mesh layer that carries the current east and
+west to the partitions' centre lines. The spreading on M9 within 10 um of each bump's point adds
+3.5 mV, the pin strap 3.6 mV, M9 along the mesh 1.6 mV, the M7 bundle and joints 1.5 mV and all
+cuts together 0.4 mV. The landing removes the spreading and halves the M8 part (11.3 mV in all).
+Our solve reads 2 to 6 mV above the check with one point a bump, since it counts the strap's
+resistance across every crossing, so its shares are firmer than its levels.
+
+Layout levers were judged on the one-point figure. Two or four more M7 bundle pairs of 0.544 um
+beside every bundle save 0.08 to 0.13 mV, the cuts hold 0.4 mV in all at their densest pitch, M8
+and M9 are at the kit's widest straps and tightest spacing, and the pin strap is the frozen
+partition's. No layout change pays the 1 mV that would justify a grid ECO, so release 1.3 keeps
+the routed 1.2 layout unchanged.
+
+Sign-off of the released top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/sde_top_1_3.toml`` is the release 1.2 configuration with the landing supply file: the
+top's locked limits, the patched RTL, the ECO's netlist and layout, its [frozen] table against the
+1.1 database and the ECO's goals. ``make signoff`` signs off the partition and this top, runs the
+drop check alone with one point a bump beside it, and then the released top's own checks
+(``make r13-checks``). The earlier tops' whole runs are ``make signoff-1.1`` and ``make
+signoff-1.2``, and their configurations and pending rows stay as recorded.
