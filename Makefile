@@ -31,21 +31,38 @@ model-test: | $(BUILD)
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model tests/flow tests/targets
 
 # FUNCTION CHECKS
-bench: | $(BUILD)
-	signoff run signoff/sde_channel.toml --only lock,design,bench --out $(BUILD)/ci/sde_channel.bench
-	signoff run signoff/sde_top.toml --only lock,design,bench --out $(BUILD)/ci/sde_top.bench
+BENCH_CORES ?= 4
+MUTANT_CORES ?= 8
 
-mutants: | $(BUILD)
-	signoff run signoff/sde_channel.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/sde_channel.mutants
-	signoff run signoff/sde_top.toml --only coverage,mutants -j 8 --out $(BUILD)/ci/sde_top.mutants
+bench: bench-channel bench-top
+
+bench-channel: | $(BUILD)
+	signoff run signoff/sde_channel.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_channel.bench
+
+bench-top: | $(BUILD)
+	signoff run signoff/sde_top.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_top.bench
+
+mutants: mutants-channel mutants-top
+
+mutants-channel: | $(BUILD)
+	signoff run signoff/sde_channel.toml --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/ci/sde_channel.mutants
+
+mutants-top: | $(BUILD)
+	signoff run signoff/sde_top.toml --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/ci/sde_top.mutants
 
 # LAYOUT AT FULL SIZE, THROUGH DETAILED ROUTING AT BOTH LEVELS
 flow-ci:
+	$(MAKE) flow-ci-channel
+	$(MAKE) flow-ci-top
+
+flow-ci-channel:
 	$(MAKE) sde_channel-views
 	$(MAKE) sde_channel-check
 	$(PYTHON) flow/check_slack.py --level sde_channel \
 	  $(BUILD)/sde_channel/final_timing_func_slow.txt $(BUILD)/sde_channel/final_timing_func_fast.txt \
 	  $(BUILD)/sde_channel/final_timing_shift_slow.txt $(BUILD)/sde_channel/final_timing_shift_fast.txt
+
+flow-ci-top:
 	$(MAKE) sde_top-views sde_top-synth
 	$(MAKE) sde_top-place
 	$(MAKE) sde_top-defs sde_top-timing
@@ -53,15 +70,27 @@ flow-ci:
 	$(MAKE) sde_top-cts sde_top-route sde_top-final
 
 # LAYOUT CHECKS OF THE SIGN-OFF COMMAND ON THE ROUTED LEVELS
-layout-ci:
+LAYOUT_CORES ?= 4
+
+layout-ci: layout-ci-channel layout-ci-top
+
+layout-ci-channel:
+	signoff run signoff/sde_channel.toml --only placement,macros,grid,routing,slack -j $(LAYOUT_CORES) --out $(BUILD)/ci/sde_channel.layout
+
+layout-ci-top:
 	$(MAKE) sde_top-bumps-check
-	signoff run signoff/sde_channel.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_channel.layout
-	signoff run signoff/sde_top.toml --only placement,macros,grid,routing,slack -j 4 --out $(BUILD)/ci/sde_top.layout
+	signoff run signoff/sde_top.toml --only placement,macros,grid,routing,slack -j $(LAYOUT_CORES) --out $(BUILD)/ci/sde_top.layout
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
-early:
-	signoff run signoff/sde_channel.toml --early $(BUILD)/sde_channel/3_place.def --out $(BUILD)/ci/sde_channel.early
-	signoff run signoff/sde_top.toml --early $(BUILD)/sde_top/3_6_place_repair_timing.def --out $(BUILD)/ci/sde_top.early
+EARLY_CORES ?= 4
+
+early: early-channel early-top
+
+early-channel:
+	signoff run signoff/sde_channel.toml --early $(BUILD)/sde_channel/3_place.def -j $(EARLY_CORES) --out $(BUILD)/ci/sde_channel.early
+
+early-top:
+	signoff run signoff/sde_top.toml --early $(BUILD)/sde_top/3_6_place_repair_timing.def -j $(EARLY_CORES) --out $(BUILD)/ci/sde_top.early
 
 # EQUIVALENCE AND FOUR-STATE RESET CHECKS ON THE LAST NETLISTS OF THE FLOW
 checks-ci:
@@ -77,14 +106,91 @@ checks-ci:
 # top, and the sign-off command's routing (which fails on an unrouted net), slack and frozen checks
 # on its result. The ECO's other layout checks run in make signoff.
 eco-ci:
+	$(MAKE) eco-ci-bench
+	$(MAKE) eco-ci-layout
+
+eco-ci-bench:
 	$(MAKE) eco-src
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/model
-	signoff run signoff/sde_top_trig_delay.toml --only lock,design,bench --out $(BUILD)/ci/sde_top_trig_delay.bench
+	signoff run signoff/sde_top_trig_delay.toml --only lock,design,bench -j $(BENCH_CORES) \
+	  --out $(BUILD)/ci/sde_top_trig_delay.bench
+
+eco-ci-layout:
 	$(MAKE) eco
-	signoff run signoff/sde_top_trig_delay.toml --only routing,slack,frozen -j 4 \
+	signoff run signoff/sde_top_trig_delay.toml --only routing,slack,frozen -j $(LAYOUT_CORES) \
 	  --out $(BUILD)/ci/sde_top_trig_delay.layout
 
-ci: model-test bench mutants flow-ci early checks-ci layout-ci eco-ci
+# CI
+# Every step runs in its own make with its own log and times under build/ci, in four lanes of one
+# step at a time. The thread counts of a lane's steps never exceed its share of the 15 cores:
+#   sources   3   model tests, the ECO's bench, both benches, the top's early check, the partition's layout checks
+#   mutants   4   coverage and mutants of both levels
+#   layout    4   the top's layout, the ECO and its layout checks
+#   checks    4   the partition's early check, the own checks, the top's layout checks
+# The partition's layout comes first and holds both of the last two lanes (8 threads).
+CI_LOGS := $(BUILD)/ci
+CI_STEP = .ci/step $(CI_LOGS)
+CI_MAKE = $(MAKE) -j1 -S --no-print-directory
+CI_STEPS = model-test eco-bench bench-channel bench-top early-top layout-channel \
+  mutants-channel mutants-top channel-layout top-layout eco-layout early-channel checks layout-top
+
+.PHONY: $(addprefix ci-,$(CI_STEPS)) flow-ci-channel flow-ci-top bench-channel bench-top mutants-channel mutants-top \
+  layout-ci-channel layout-ci-top early-channel early-top eco-ci-bench eco-ci-layout
+
+ci:
+	rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.time
+	mkdir -p $(CI_LOGS)
+	status=0; \
+	$(MAKE) -k -j 4 --no-print-directory $(addprefix ci-,$(CI_STEPS)) || status=1; \
+	.ci/summary $(CI_LOGS) $(CI_STEPS) || status=1; \
+	exit $$status
+
+# sources
+ci-model-test:
+	$(CI_STEP) model-test $(CI_MAKE) model-test
+
+ci-eco-bench: ci-model-test
+	$(CI_STEP) eco-bench $(CI_MAKE) eco-ci-bench BENCH_CORES=3
+
+ci-bench-channel: ci-eco-bench
+	$(CI_STEP) bench-channel $(CI_MAKE) bench-channel BENCH_CORES=3
+
+ci-bench-top: ci-bench-channel
+	$(CI_STEP) bench-top $(CI_MAKE) bench-top BENCH_CORES=3
+
+ci-early-top: ci-bench-top ci-top-layout
+	$(CI_STEP) early-top $(CI_MAKE) early-top EARLY_CORES=3
+
+ci-layout-channel: ci-early-top ci-channel-layout
+	$(CI_STEP) layout-channel $(CI_MAKE) layout-ci-channel LAYOUT_CORES=3
+
+# mutants
+ci-mutants-channel:
+	$(CI_STEP) mutants-channel $(CI_MAKE) mutants-channel MUTANT_CORES=4
+
+ci-mutants-top: ci-mutants-channel
+	$(CI_STEP) mutants-top $(CI_MAKE) mutants-top MUTANT_CORES=4
+
+# layout
+ci-channel-layout:
+	$(CI_STEP) channel-layout $(CI_MAKE) flow-ci-channel SDE_CHANNEL_THREADS=8
+
+ci-top-layout: ci-channel-layout
+	$(CI_STEP) top-layout $(CI_MAKE) flow-ci-top TOP_THREADS=4
+
+# make eco copies the patched sources again, so it waits for the ECO's bench that reads them.
+ci-eco-layout: ci-top-layout ci-eco-bench
+	$(CI_STEP) eco-layout $(CI_MAKE) eco-ci-layout TOP_THREADS=4 LAYOUT_CORES=4
+
+# checks
+ci-early-channel: ci-channel-layout
+	$(CI_STEP) early-channel $(CI_MAKE) early-channel EARLY_CORES=4
+
+ci-checks: ci-early-channel ci-top-layout
+	$(CI_STEP) checks $(CI_MAKE) checks-ci
+
+ci-layout-top: ci-checks
+	$(CI_STEP) layout-top $(CI_MAKE) layout-ci-top LAYOUT_CORES=4
 
 # HAND-OFF VIEWS
 # The partition's abstract and one timing view a corner (those the top was built and signed off
