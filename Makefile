@@ -79,6 +79,7 @@ layout-ci-channel:
 
 layout-ci-top:
 	$(MAKE) sde_top-bumps-check
+	$(MAKE) sde_top_1_3-bumps-check
 	signoff run signoff/sde_top.toml --only placement,macros,grid,routing,slack -j $(LAYOUT_CORES) --out $(BUILD)/ci/sde_top.layout
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUTS
