@@ -15,6 +15,7 @@ PYTHON ?= python3
 -include flow/handoff.mk
 -include flow/trig_delay.mk
 -include flow/release_1_3.mk
+-include tests/formal/formal.mk
 
 .PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci eco-ci handoff signoff clean
 
@@ -93,7 +94,7 @@ early-channel:
 early-top:
 	signoff run signoff/sde_top.toml --early $(BUILD)/sde_top/3_6_place_repair_timing.def -j $(EARLY_CORES) --out $(BUILD)/ci/sde_top.early
 
-# EQUIVALENCE AND FOUR-STATE RESET CHECKS ON THE LAST NETLISTS OF THE FLOW
+# EQUIVALENCE AND FOUR-STATE RESET CHECKS ON THE LAST NETLISTS OF THE FLOW, RTL PROPERTIES
 checks-ci:
 	$(MAKE) last-netlists
 	$(MAKE) eqcheck-channel EQCHECK_CHANNEL_NETLIST=$(BUILD)/sde_channel/last.v
@@ -101,6 +102,7 @@ checks-ci:
 	$(MAKE) reset-sim-channel reset-sim-top
 	$(MAKE) scan-sim-channel scan-sim-top
 	$(MAKE) bench-assertions bench-assertions-fail
+	$(MAKE) formal-crossbar-wait formal-crossbar-wait-fail
 
 # RELEASE 1.2 ECO IN CI
 # The ECO's bench on the patched copy with the lock and design checks, the ECO stage on the routed
