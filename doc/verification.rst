@@ -50,8 +50,9 @@ Bench               Run              Content
 ``sde_channel_tb``  saturation       full-scale square waves on every slot that saturate the loop
                                      at both rails, every word replayed bit for bit
 ``sde_channel_tb``  contention       bursts of one-word segments into bank 0 against prefetch and
-                                     replay reads of bank 0, so that every engine's write buffer
-                                     fills while its request waits, every word replayed
+                                     replay reads of bank 0, so that every engine's next word waits
+                                     in the buffer's first entry while the crossbar still holds the
+                                     word before it, every word replayed
 ``sde_top_tb``      workload         the workload case on all eight channels, one trigger for a
                                      replay of the whole memory, a half replayed twice while the
                                      other half is encoded again, a list of eight entries, prints
@@ -116,7 +117,8 @@ Trigger while idle, prefetching, armed or playing               channel trigger,
 ARM and STOP in one write, ARM while not idle, STOP             channel playlist, top sequencer
 Replay read against encode write on one bank                    channel contention, random, top
                                                                 workload
-Writes of two engines to one bank, full write buffers           channel contention
+Writes of two engines to one bank, a word waiting behind the    channel contention, crossbar wait
+engine's own request                                            check
 Replay read against encode write on one word                    channel playlist
 PL_DATA access against the reader's fetches                     channel playlist
 Channel registers, counters, FLAGS, PL_INDEX stepping           channel random (register part)
@@ -171,8 +173,49 @@ and 5 in place of 6 and 7)
 ========================================= ======================= =================================
 
 Dropping a single pop, when a word completes in the cycle that the crossbar takes the head, does not
-overflow the buffer. No run of either bench ever puts a second word into an engine's write buffer,
-so the buffer's second entry is not exercised by the benches.
+overflow the buffer. No run of either bench puts a second word into an engine's write buffer, and
+no input that the specification allows can (Second write buffer entry).
+
+Second write buffer entry
+-------------------------
+
+A word takes an engine's second write buffer entry only when it completes while the head waits
+behind the engine's own request in the crossbar (``done_valid`` high, ``queue_valid[0]`` set,
+``wr_ready`` low). The specified inputs do not cause this, for the reasons below, so the entry is
+a known limit of the benches and is not exercised.
+
+* Three words take part: the one in the request register, the head and the completing one. Two of
+  them belong to one sub-slot, which completes at most one word per 64 cycles, so the first and the
+  third complete at least 64 cycles apart. In between, the first word sits in the head or in the
+  request register, and the head leaves in the first cycle with ``wr_ready`` high. ``wr_ready`` is
+  therefore low in all but one of at least 63 cycles, and one request waits at least 32 cycles in
+  a row.
+* The crossbar wait check (``tests/formal``) bounds that wait. It takes the crossbar and the replay
+  reader of a channel. Every engine's head may request any bank in any cycle, and ARM, STOP, the
+  trigger, the playlist data and the register accesses of the reader are free, resets included. A
+  bounded model check (ABC's bmc3, 48 cycles from reset) finds no request that waits more than 11
+  cycles in a row, and a cover trace reaches 11 after 13 cycles, with all six engines on bank 0
+  and the four prefetch reads of bank 0 in a row.
+
+The check ends 48 cycles after reset, and for longer traces we rely on reasoning, not a proof. A
+waiting request is served after at most five other writes to its bank, since the arbiter is
+round-robin. The reader issues at most four reads in a row, and a STOP and a new ARM leave at least
+six cycles without a read before the next four, while a replay reads once in four cycles. Every
+state of the request registers, the arbiters and the reader's read pipeline that matters here is
+therefore reached well within 48 cycles, and the wait stays far below 32.
+
+In the contention run every engine's head waits behind its request (2 to 21 cycles per engine), the
+longest wait is 7 cycles and no word reaches the second entry. A monitor bound into the engines saw
+these figures, and it is not kept in the project. ``make formal-crossbar-wait`` runs the check (3
+minutes), and ``make formal-crossbar-wait-fail`` runs it on a copy under ``build/checks/formal``
+with a fault and a limit of 31, where it must fail:
+
+========================================= ==========================================================
+Fault                                     Result
+========================================= ==========================================================
+the bank arbiters keep a fixed order      the check fails at step 34, a request of engine 4 waits 32
+(round-robin mask never updated)          cycles in a row while engines 0 to 3 take its bank
+========================================= ==========================================================
 
 Mutants
 -------
@@ -223,12 +266,13 @@ seed 2      26 of 30      20 of 20
 default     29 of 30      20 of 20
 =========== ============= ================
 
-In the default draw one mutant is proved equivalent, and the one survivor inverts a bit of the
-second write buffer entry of an engine, which no run fills (Unit assertions). Seed 2 meets its bar
-with no mutant to spare, because the four survivors above cannot be caught. Coverage of the same
-runs is 98.8% of lines and 98.3% of branches. The lines not reached include the x1 saturation, the
-second write buffer entry and the port's ERROR from the ISSUE state when the core domain goes down
-while an access waits for the crossing.
+In the default draw one mutant is proved equivalent, and the one survivor (30) inverts bit 3 of the
+value written into the second write buffer entry (``tail``) of engine 1 in channel 3. No input that
+the specification allows fills that entry (Second write buffer entry), so no test is added for it.
+Seed 2 meets its bar with no mutant to spare, because the four survivors above cannot be caught.
+Coverage of the same runs is 98.8% of lines and 98.3% of branches. The lines not reached include the
+x1 saturation, the move from the second write buffer entry to the head and the port's ERROR from the
+ISSUE state when the core domain goes down while an access waits for the crossing.
 
 The partition's own draw (the channel bench, default seed) catches 29 of 30 over all modules and
 19 of 20 in control logic in the record run of release 1.1, against bars of 85% and 70%. Neither of
@@ -306,8 +350,8 @@ on seed 8, 37 of its 38 trials pin E to one edge. Known weaknesses:
 The ECO's mutant draw (the sign-off command's, default seed, on the patched RTL) catches 29 of 30
 and 20 of 20 in control logic (run td-eco).
 Its one survivor is the same mutant as the default draw's survivor above, the inverted bit of an
-engine's second write buffer entry, which no run fills; no mutant in the new or changed logic
-survives.
+engine's second write buffer entry, which no allowed input fills. No mutant in the new or changed
+logic survives.
 
 Other checks
 ------------
@@ -330,6 +374,8 @@ Equivalence of each level's last netlist        ``eqcheck-channel``, ``eqcheck-t
                                                                                              ``make signoff``
 Benches with the unit assertions bound in       ``bench-assertions``,                        ``make ci``,
                                                 ``bench-assertions-fail``                    ``make signoff``
+Crossbar wait of an engine's request            ``formal-crossbar-wait``,                    ``make ci``,
+                                                ``formal-crossbar-wait-fail``                ``make signoff``
 Floorplan and scan check of the placed          ``sde_channel-check``, in ``flow-ci``        ``make ci``,
 partition                                                                                    ``make signoff``
 Slack gate on the flow's timing reports         ``flow/check_slack.py``, in ``flow-ci``      ``make ci``,
@@ -360,7 +406,8 @@ patched RTL, reset and scan simulations
   fails.
 * Equivalence compares the same last netlists with their RTL, with the channels as black boxes at
   the top. The make targets are in ``tools/``.
-* The bench assertion runs and their faults are described under Unit assertions.
+* The bench assertion runs and their faults are described under Unit assertions, and the crossbar
+  wait check and its fault under Second write buffer entry.
 * The floorplan and scan check (``flow/sde_channel/check_floorplan.py``) holds the placed partition
   to the outline, the utilization, the pin edge and layer, the macro positions and orientations and
   the routing layers, and requires every scan flop on one of the eight chains from ``scan_in`` to
