@@ -217,6 +217,14 @@ the bank arbiters keep a fixed order      the check fails at step 34, a request 
 (round-robin mask never updated)          cycles in a row while engines 0 to 3 take its bank
 ========================================= ==========================================================
 
+The benches would catch a fault in the second entry if the entry could fill. We ran the contention
+run once on a scratch copy of the RTL whose crossbar holds every ``wr_ready`` low for 40 cycles in
+each 128, so that requests wait up to 49 cycles. The second entry then took a word 40 to 49 times
+per engine and the run passed. With survivor 30 put into the same copy, the run failed on replayed
+words with bit 3 wrong::
+
+    ERROR cycle 12451: replay chunk 388 (word 97 bits 15:0): bs_data 0xaea3, expected 0xaeab
+
 Mutants
 -------
 
