@@ -195,7 +195,8 @@ a known limit of the benches and is not exercised.
   trigger, the playlist data and the register accesses of the reader are free, resets included. A
   bounded model check (ABC's bmc3, 48 cycles from reset) finds no request that waits more than 11
   cycles in a row, and a cover trace reaches 11 after 13 cycles, with all six engines on bank 0
-  and the four prefetch reads of bank 0 in a row.
+  and the four prefetch reads of bank 0 in a row. One run to 80 cycles (8 minutes) found no longer
+  wait either.
 
 The check ends 48 cycles after reset, and for longer traces we rely on reasoning, not a proof. A
 waiting request is served after at most five other writes to its bank, since the arbiter is
@@ -220,7 +221,7 @@ the bank arbiters keep a fixed order      the check fails at step 34, a request 
 The benches would catch a fault in the second entry if the entry could fill. We ran the contention
 run once on a scratch copy of the RTL whose crossbar holds every ``wr_ready`` low for 40 cycles in
 each 128, so that requests wait up to 49 cycles. The second entry then took a word 40 to 49 times
-per engine and the run passed. With survivor 30 put into the same copy, the run failed on replayed
+per engine and the run passed. With survivor 29 put into the same copy, the run failed on replayed
 words with bit 3 wrong::
 
     ERROR cycle 12451: replay chunk 388 (word 97 bits 15:0): bs_data 0xaea3, expected 0xaeab
@@ -274,7 +275,7 @@ seed 2      26 of 30      20 of 20
 default     29 of 30      20 of 20
 =========== ============= ================
 
-In the default draw one mutant is proved equivalent, and the one survivor (30) inverts bit 3 of the
+In the default draw one mutant is proved equivalent, and the one survivor (29) inverts bit 3 of the
 value written into the second write buffer entry (``tail``) of engine 1 in channel 3. No input that
 the specification allows fills that entry (Second write buffer entry), so no test is added for it.
 Seed 2 meets its bar with no mutant to spare, because the four survivors above cannot be caught.
