@@ -413,3 +413,56 @@ as below.
      - Only more pairs of 0.544 um would be added. Four more pairs beside every bundle save
        0.12 to 0.13 mV in our solve, so none were added.
      - The what-if in run record ``top-ir-split``.
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 (commit 338a746) found four cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-14
+     - No run puts a second word into an engine's write buffer, although the contention run's row
+       said that every engine's buffer fills, and the mutant that inverts a bit of the second
+       entry survives every draw.
+     - medium
+     - The second entry fills only with three words of one engine in flight, which needs a
+       request to wait at least 32 cycles at the crossbar. A bounded model check of the crossbar
+       and replay reader with free requests and reader controls holds every wait to 11 cycles
+       (48 cycles from reset, and once to 80); beyond that bound the argument is written, not
+       proved. The entry is listed as a known limit, the RTL stays frozen, and the contention
+       row now says what the run does. A scratch copy with a slowed crossbar fills the entry and
+       catches the mutant, so the benches would see it if the entry could fill.
+     - ``make formal-crossbar-wait`` and ``formal-crossbar-wait-fail`` in ``checks-ci``; the
+       Verification plan, Second write buffer entry.
+   * - R-15
+     - The ECO's run record said "this session" and "its parasitics" for the flow's own timing.
+     - low
+     - The record names the step: the ECO script's hold repair, timed with the released top's
+       parasitics from the flow's final stage.
+     - runs/td-eco.rst.
+   * - R-16
+     - CI took about 72 minutes against the 30-minute aim, with ``make ci`` running its steps one
+       after another.
+     - medium
+     - Each step was measured on the serial CI run, and ``make ci`` now runs the independent
+       steps in four lanes with pinned thread counts (15 cores), every check kept. The README
+       gives the times before and after.
+     - The README, CI time; every CI run prints its steps' times.
+   * - R-17
+     - The specification said that the partitions' outer corners have bumps of both nets within
+       30 um, but on the array VSS stands about 55 um from ``u_ch4``'s corner.
+     - low
+     - The distances were measured at all 16 outer corners: 13 have both nets within 28 um, and
+       three have one net at 54.5 um (VSS at ``u_ch0`` and ``u_ch4``, VDD at ``u_ch7`` beside the
+       keep-out). The specification now gives these figures. The array keeps its 160 bumps
+       (DR-16).
+     - Run record ``top-ir-split``, Bumps at the partitions' corners; the specification, Mesh and
+       bumps.
