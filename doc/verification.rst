@@ -368,9 +368,11 @@ Other checks
 Our own checks cover what the sign-off command does not. ``make ci`` runs the model tests, the
 benches, coverage and mutants, the flow of both levels through the final layout, the early sign-off
 on the placed layouts, the netlist checks and the sign-off command's layout checks on the routed
-levels. ``make signoff`` clears both levels' build folders, runs the same flow, the whole sign-off
-at each level and then the same netlist checks, the targets on the routed layouts, the hold gap and
-the hand-off.
+levels. ``make signoff`` clears both levels' build folders, runs the same flow and the trigger
+delay ECO, the whole sign-off of the partition and of the released top, the drop check alone with
+one point a bump, the same netlist checks, the released top's own checks (``r13-checks``) and the
+hand-off. ``make signoff-1.1`` and ``signoff-1.2`` run the earlier tops' whole sign-off with their
+own checks.
 
 =============================================== ============================================ ===================
 Check                                           Make target                                  Runs in
@@ -389,16 +391,20 @@ Floorplan and scan check of the placed          ``sde_channel-check``, in ``flow
 partition                                                                                    ``make signoff``
 Slack gate on the flow's timing reports         ``flow/check_slack.py``, in ``flow-ci``      ``make ci``,
                                                                                              ``make signoff``
-Bump feed points against the supply plan        ``sde_top-bumps-check``                      ``make ci``
+Bump feed points against the supply plan        ``sde_top-bumps-check``,                     ``make ci``,
+                                                ``sde_top_1_3-bumps-check``                  ``make signoff``
 Layout targets                                  ``targets-layout``                           ``make signoff``
 Flat timing across both levels                  ``targets-flat-timing``                      ``make signoff``
 Clock tree figures                              ``targets-clock``                            ``make signoff``
 Partition supply drop at the top                ``targets-ir``                               ``make signoff``
-Flow's hold slack against sign-off's            ``sde_top-hold-gap``                         ``make signoff``
+Split of the top's drop by resistor class       ``targets-ir-split``, in ``r13-ir``          ``make signoff``
+Check's drop at every partition, both feeds     ``r13-drop-table``                           ``make signoff``
+Flow's hold slack against sign-off's            ``r13-hold-gap`` (released top),             ``make signoff``,
+                                                ``sde_top-hold-gap`` (release 1.1 top)       ``signoff-1.1``
 Release 1.2 ECO: patched model tests, bench,    ``eco-ci``                                   ``make ci``
 ECO stage, routing, slack and frozen checks
-Release 1.2 ECO: targets, equivalence to the    ``eco-checks``                               ``make signoff``
-patched RTL, reset and scan simulations
+Release 1.2 ECO: targets, equivalence to the    ``eco-checks``, in ``r13-checks``            ``make signoff``,
+patched RTL, reset and scan simulations                                                      ``signoff-1.2``
 =============================================== ============================================ ===================
 
 * The reset simulation (``tests/reset``) holds each reset for its minimum length with both clocks
@@ -425,7 +431,13 @@ patched RTL, reset and scan simulations
   placed timing on the partition views. It fails on negative slack unless ``signoff/pending`` lists
   it, and on a report without slack figures.
 * The bump check writes the feed points from the supply plan again and compares them with the
-  committed ones that the top's sign-off configuration includes.
+  committed ones that the top's sign-off configurations include, one point a bump for releases
+  1.1 and 1.2 and the landing for release 1.3, whose straps it takes inside the floorplan's core.
+* The drop split (``signoff/scripts/partition_ir_split.py``) solves the top's grid with the
+  sign-off check's sink and splits the drop at the worst nodes into parts by resistor class. It
+  fails when the parts and the drop differ by more than 1 uV, and on an unreadable input. The drop
+  table (``signoff/scripts/drop_table.py``) reads the check's own voltage files of the released
+  top's whole run and of the one-point run and fails when a file or a partition is missing.
 * The targets (``signoff/scripts``) take both levels' final layouts. The flat timing and clock
   reports read one copy of them taken at the start. In ``make signoff`` both also require extracted
   parasitics at every level, and flat timing requires propagated clocks. ``make targets`` runs the
