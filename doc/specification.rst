@@ -498,7 +498,8 @@ pins, which the partition's own 1% holds at the supply (Power, above):
   ``top-grid-1`` reads up to 3.05%, of which about 1 mV lies in the pin strap between the bundle
   and the middle and 19 to 20 mV in the top's metal, where the whole current of a partition
   converges on its centre line. With straps at the kit's maximum width, this item stays open as a
-  tool item (signoff/pending).
+  tool item (signoff/pending) for the release 1.1 and 1.2 configurations, which keep one feed
+  point a bump. Release 1.3 (below) signs off the same layout with the bump interface.
 
 Budgets and checks
 ------------------
