@@ -34,6 +34,34 @@ sde_top,setup_slack_ns,0.015709
 sde_top,synth_cells,19124
 sde_top,timed_endpoints,27021
 sde_top,wire_length_um,702393
+sde_top_1_3,bench_encode_bits_per_cycle,11.863
+sde_top_1_3,bench_encode_ideal_bits_per_cycle,12
+sde_top_1_3,bench_stream_bits_per_cycle,16
+sde_top_1_3,bench_trigger_delay_latency_ch0_cycles,9
+sde_top_1_3,bench_trigger_delay_latency_ch1_cycles,10
+sde_top_1_3,bench_trigger_delay_latency_ch2_cycles,11
+sde_top_1_3,bench_trigger_delay_latency_ch3_cycles,12
+sde_top_1_3,bench_trigger_delay_latency_ch4_cycles,13
+sde_top_1_3,bench_trigger_delay_latency_ch5_cycles,14
+sde_top_1_3,bench_trigger_delay_latency_ch6_cycles,15
+sde_top_1_3,bench_trigger_delay_latency_ch7_cycles,15
+sde_top_1_3,bench_trigger_delay_offset_error_cycles,0
+sde_top_1_3,bench_trigger_latency_cycles,9
+sde_top_1_3,bench_trigger_latency_spread_cycles,0
+sde_top_1_3,cell_area_um2,4581.84
+sde_top_1_3,core_area_um2,247519
+sde_top_1_3,die_area_um2,252102
+sde_top_1_3,die_aspect_ratio,1.99985
+sde_top_1_3,excepted_endpoints,4480
+sde_top_1_3,exceptions,16
+sde_top_1_3,hold_slack_ns,0.010485
+sde_top_1_3,max_delays_ns,10.909
+sde_top_1_3,period_ns,0.909
+sde_top_1_3,power_mw,634.391
+sde_top_1_3,setup_slack_ns,0.015004
+sde_top_1_3,synth_cells,19394
+sde_top_1_3,timed_endpoints,27309
+sde_top_1_3,wire_length_um,714327
 sde_top_trig_delay,bench_encode_bits_per_cycle,11.863
 sde_top_trig_delay,bench_encode_ideal_bits_per_cycle,12
 sde_top_trig_delay,bench_stream_bits_per_cycle,16
