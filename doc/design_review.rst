@@ -453,8 +453,10 @@ A review of release 1.2 (commit 338a746) found four cases.
        after another.
      - medium
      - Each step was measured on the serial CI run, and ``make ci`` now runs the independent
-       steps in four lanes with pinned thread counts (15 cores), every check kept. The README
-       gives the times before and after.
+       steps in four lanes with pinned thread counts (15 cores), every check kept. It took
+       4,624 s before and 2,096 s and 2,507 s after, both measured with other runs on the same
+       machine, so the 30-minute aim is not yet shown to be met. The README gives the times by
+       step.
      - The README, CI time; every CI run prints its steps' times.
    * - R-17
      - The specification said that the partitions' outer corners have bumps of both nets within
