@@ -455,8 +455,10 @@ A review of release 1.2 (commit 338a746) found four cases.
      - Each step was measured on the serial CI run, and ``make ci`` now runs the independent
        steps in four lanes with pinned thread counts (15 cores), every check kept. It took
        4,624 s before. After, it took 1,593 s (27 minutes) alone on the machine, and 2,096 s and
-       2,507 s beside other runs. The README gives the times by step.
-     - The README, CI time; every CI run prints its steps' times.
+       2,507 s beside other runs. The README gives these times, and the release 1.3 record the
+       time of every step.
+     - The README, CI time, and the release 1.3 record (runs/), CI time. Every CI run prints its
+       steps' times.
    * - R-17
      - The specification said that the partitions' outer corners have bumps of both nets within
        30 um, but on the array VSS stands about 55 um from ``u_ch4``'s corner.

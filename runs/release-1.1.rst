@@ -155,3 +155,32 @@ So the top of release 1.1 fails the release bars on the drop's tool row alone.
 
 .. image:: images/release-1.1_sde_top_supply.png
    :width: 100%
+
+Release account
+---------------
+
+The README's account of the release, kept here with its figures.
+
+**Release 1.1 is commit 520d654.** Its figures were recorded with ``--record`` on the candidate
+and committed first; one ``make signoff RUN=release-1.1`` on a clean checkout of that commit then
+built both levels to GDS and ran the whole sign-off at each level, the project's own checks and
+targets, the hold gap and the hand-off (this record). ``signoff run --release`` on the same build
+gave SIGNOFF PASS at the partition, and SIGNOFF FAIL at the top with the drop check as its only
+failure (29 passed), as the open tool row must under the release bars. That top run was first
+stopped before its DRC had finished and then run again to its end (R-12).
+
+- **Closed.** The partition ``sde_channel`` is signed off (SIGNOFF PASS). Its clock tree was
+  rebuilt for review finding R-10 (``ch-route-3``): every clock pin is now under 60 ps at SS and FF.
+  The top's grid was rebuilt to its derivation and is fed at an 80 + 80 micro-bump array, in the
+  sign-off check and in the project's own solve alike (R-7, ``top-grid-1``). Test inputs moved to
+  ``tests/cases`` (R-8), and the hand-off manifest names a plain commit (R-9).
+- **Open.** The top ``sde_top`` is **not signed off**: its run is SIGNOFF OPEN, with every check
+  passing but the supply drop, a tool item. The drop check draws each partition's 111 mA a rail
+  from the middle of each of its 26 pin straps and reads 2.66% on VDD and 2.23% on VSS against 2%;
+  no partition draws its current so. Our own solve of the top grid, fed at the same bumps with the
+  current drawn along the pin straps, stands in for it and reads 1.52% (``make targets-ir``).
+  ``signoff/pending`` lists the item with its figures and cause, and the specification (Power,
+  Drop at the top) gives the split of the check's figure.
+- **Mutants.** The channel bench's own mutant draw leaves two survivors. By analysis and
+  side-by-side simulation neither can change a port under inputs that the specification allows,
+  and one of the two arguments is not a proof (Verification plan, Mutants).

@@ -207,3 +207,42 @@ The merged GDS of the ECO'd top from this build, drawn as in release 1.1: the pa
 and routing (M1 to M3, the RAMs white) and, in black, the designed part of ``clk_core``. The
 patch's own cells are shown alone in ``runs/images/td-eco_sde_top_eco.png``; the DEF that it was
 drawn from and this build's are equal.
+
+Release account
+---------------
+
+The README's account of the release, kept here with its figures.
+
+**Release 1.2 is commit 338a746.** It adds a per-channel trigger delay, TRIG_DELAY at 0x0034 (0 to
+6 cycles a channel), to make up for the cable lengths after the ``bs_data`` pins. It is made as a
+functional ECO on the routed top of release 1.1: the RTL, bench and model changes are patches in
+``eco/trig_delay``, the partition and the 1.1 scripts are unchanged, and ``make eco`` patches the
+routed top in one round (specification, Release 1.2: trigger delay ECO; ``runs/td-eco.rst``). The
+ECO also moves three clock leaves of the top for review finding R-13.
+
+Its figures were recorded first (``td-eco``). One ``make signoff RUN=release-1.2`` on a clean
+checkout of 338a746 then rebuilt both levels of release 1.1, ran the whole sign-off of the
+partition and of the 1.1 top and their own checks, applied the ECO, ran the ECO'd top's whole
+sign-off and own checks, and collected the hand-off from the ECO'd top (this record).
+``signoff run --release`` on the same build gave SIGNOFF PASS at the partition, and SIGNOFF FAIL at
+the ECO'd top with the drop's tool row as its only failure (30 passed).
+
+- **Closed.** The partition ``sde_channel`` is signed off as released (SIGNOFF PASS); the ECO does
+  not touch it. The ECO'd top passes every check of its sign-off configuration but the drop item:
+  [frozen] (ports, pins, pin order, outline and placement kept; 602 cells added against at most
+  800, 147 removed, 17 resized, 2 moved against at most 10), setup +15.0 ps and hold +10.5 ps, the
+  bench with each channel's latency at 9 + d_c, and the mutant draw. Its netlist is equivalent to
+  the patched RTL, leaves reset with no X, and shifts through all 72 chains; flat timing, the
+  clock targets, hold buffers, SLVT share and our drop solve pass (``make eco-checks``). The
+  widest port register spread is 15.4 ps (SS) and 14.9 ps (FF), against 27.9 ps in release 1.1
+  (R-13). Review findings DR-12 to DR-15 and R-11 to R-13 are closed (Design review).
+- **Open.** The ECO'd top, like the 1.1 top, is **not signed off**: its run is SIGNOFF OPEN, with
+  every check passing but the supply drop, the tool item of ``signoff/pending`` (2.66% on VDD and
+  2.23% on VSS against 2%, with each partition's current drawn from the middle of its pin straps;
+  our own solve, with the current along the straps, reads 1.52%). Under the release bars that row
+  is a failure, so the top's release run cannot pass while it stands.
+- **Known weaknesses** of the ECO's bench are listed in the Verification plan (the
+  trigger delay runs), among them: one seed a run; the ten top runs take 45 s against the
+  sign-off's 40 s budget; a core reset that left the delay lines uncleared but still shifting would
+  pass; and "at most once" under a fabric reset is not fully observable. The mutant draw's one
+  survivor is the engine's second write buffer bit, as in release 1.1.
