@@ -104,6 +104,13 @@ Excerpt of ``make checks-ci`` and ``make r13-checks``::
 The hand-off has 29 files, the 28 of release 1.2 and the bump interface's feed points
 (``sde_top/bump_feed_points.toml``), labelled ``release-1.3 + ECO trig_delay (a886879)``.
 
+Pictures
+--------
+
+The released layout's merged picture is that of release 1.2
+(``runs/images/release-1.2_sde_top_merged.png``). After the release, ``flow/images/merged_image.py``
+was run on this build's ECO'd GDS and DEF at the same width and gave the same file, byte for byte.
+
 Release runs
 ------------
 
