@@ -1,5 +1,6 @@
 # CHANNEL PARTITION
 SDE_CHANNEL_BUILD = build/sde_channel
+SDE_CHANNEL_CONFIG = flow/sde_channel/config.mk
 SDE_CHANNEL_RESULTS = $(CURDIR)/$(SDE_CHANNEL_BUILD)/flow/results/asap7/sde_channel/base
 SDE_CHANNEL_SDC = flow/sdc/sde_channel_func.sdc
 SDE_CHANNEL_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sde_channel.json'))['files']))")
@@ -20,7 +21,7 @@ include tools/flow.mk
 # The flow follows its own results only, so a stage whose settings or hooks have changed in content
 # since its results were made is cleared with every later stage, and the next run starts there. A
 # stamp beside the results keeps the inputs' checksums of each stage.
-SDE_CHANNEL_FLOORPLAN_INPUTS = flow/sde_channel/config.mk flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
+SDE_CHANNEL_FLOORPLAN_INPUTS = $(sort flow/sde_channel/config.mk $(SDE_CHANNEL_CONFIG)) flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
   flow/sde_channel/macros.tcl flow/sde_channel/regions.tcl flow/sde_channel/pdn.tcl
 SDE_CHANNEL_PLACE_INPUTS = flow/sde_channel/scan_stitch.tcl flow/sde_channel/place_repair.tcl
 SDE_CHANNEL_CTS_INPUTS = flow/sde_channel/cts_setup.tcl flow/sde_channel/cts_ports.tcl flow/sde_channel/scan_restitch.tcl

@@ -15,7 +15,7 @@ BENCH_FAULT_SCHEDULER := s/? 3'd6 : 3'd7/? 3'd4 : 3'd5/
 
 .PHONY: bench-assertions bench-assertions-fail
 
-# design JSON, bench top, design files, log folder
+# design JSON, bench top, design files, log folder, bench file (default tb/TOP.sv)
 define bench_runs
 	mkdir -p $(4)
 	python3 -c "import json; print('\n'.join(json.load(open('$(1)'))['bench']['plusargs']))" > $(4)/runs.txt
@@ -23,7 +23,7 @@ define bench_runs
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	  start=$$EPOCHREALTIME; \
-	  $(BENCH_SIM) $(2) $(3) $(BENCH_MODELS) $(BENCH_ASSERTIONS) tb/$(2).sv $$args +period_ns=0.909 \
+	  $(BENCH_SIM) $(2) $(3) $(BENCH_MODELS) $(BENCH_ASSERTIONS) $(or $(5),tb/$(2).sv) $$args +period_ns=0.909 \
 	    < /dev/null > $(4)/$$name.log 2>&1; status=$$?; \
 	  seconds=$$(echo "$$EPOCHREALTIME $$start" | awk '{printf "%.1f", $$1 - $$2}'); \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(4)/$$name.log && ! grep -q "BENCH FAIL" $(4)/$$name.log; then \
