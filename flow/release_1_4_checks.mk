@@ -84,3 +84,25 @@ port-clock-fault:
 	  --candidate $(call PORT_CLOCK_REPORTS,fault) > $(POWER_CHECKS_BUILD)/port_clock_fault.txt; status=$$?; \
 	  cat $(POWER_CHECKS_BUILD)/port_clock_fault.txt; \
 	[ $$status -eq 1 ] && grep -q "^FAIL  .*smp_data_q\[0\]" $(POWER_CHECKS_BUILD)/port_clock_fault.txt
+
+# MACRO PLACES
+# Every RAM of the 1.4 partition where the released partition has it. The fault moves bank 0 by one
+# placement site in a copy of the released DEF.
+POWER_MACROS_DEF_1_3 ?= build/sde_channel/final.def
+POWER_MACROS_DEF_1_4 ?= build/sde_channel_1_4/final.def
+POWER_MACROS_FAULT_DEF = $(POWER_CHECKS_BUILD)/sde_channel_moved_bank.def
+
+.PHONY: power-macros power-macros-fault
+
+power-macros:
+	mkdir -p $(POWER_CHECKS_BUILD)
+	$(POWER_CHECKS_PYTHON) signoff/scripts/macro_places.py $(POWER_MACROS_DEF_1_3) $(POWER_MACROS_DEF_1_4) \
+	  > $(POWER_CHECKS_BUILD)/power_macros.txt; status=$$?; cat $(POWER_CHECKS_BUILD)/power_macros.txt; exit $$status
+
+power-macros-fault:
+	mkdir -p $(POWER_CHECKS_BUILD)
+	$(POWER_CHECKS_PYTHON) tests/faults/move_bank.py $(POWER_MACROS_DEF_1_3) $(POWER_MACROS_FAULT_DEF)
+	! cmp -s $(POWER_MACROS_DEF_1_3) $(POWER_MACROS_FAULT_DEF)
+	$(POWER_CHECKS_PYTHON) signoff/scripts/macro_places.py $(POWER_MACROS_DEF_1_3) $(POWER_MACROS_FAULT_DEF) \
+	  > $(POWER_CHECKS_BUILD)/power_macros_fault.txt; status=$$?; cat $(POWER_CHECKS_BUILD)/power_macros_fault.txt; \
+	[ $$status -eq 1 ] && grep -q "^FAIL  g_bank.*0.*u_bank.u_ram" $(POWER_CHECKS_BUILD)/power_macros_fault.txt
