@@ -17,6 +17,7 @@ PYTHON ?= python3
 -include flow/release_1_3.mk
 -include flow/release_1_4.mk
 -include flow/release_1_4_checks.mk
+-include tests/power/power_tests.mk
 -include tests/formal/formal.mk
 
 .PHONY: help ci model-test bench mutants flow-ci layout-ci early checks-ci eco-ci handoff signoff clean
