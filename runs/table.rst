@@ -31,4 +31,5 @@ release-1.2   both        make signoff  338a746      +15.0    0        +10.5    
 top-ir-split  top         drop split    387b206      \-       \-       \-        \-     \-          1.2 layout; no lever over 0.13 mV
 r13-landing   top         sign-off      387b206      +15.0    0        +10.5     0      0           PASS at landings; drop 1.363%
 release-1.3   both        make signoff  a886879      +15.0    0        +10.5     0      0           PASS both levels; top at landings
+power-base    channel     power check   a886879      \-       \-       \-        \-     \-          1.3 partition: 20.767 mW cell dyn.
 ============  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
