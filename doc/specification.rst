@@ -495,9 +495,10 @@ pins, which the partition's own 1% holds at the supply (Power, above):
 * The sign-off drop check draws each partition's 111 mA a rail from the middle of each of its 26
   pin straps. It reads 2.66% on VDD (``u_ch4``) and 2.23% on VSS (``u_ch0``), against 4.28% and
   3.98% on release 1.0 and 2.64% and 2.22% on ``top-grid-1``. Our solve with that placement on
-  ``top-grid-1`` reads up to 3.05%, of which about 1 mV lies in the pin strap between the bundle
-  and the middle and 19 to 20 mV in the top's metal, where the whole current of a partition
-  converges on its centre line. With straps at the kit's maximum width, this item stays open as a
+  ``top-grid-1`` reads up to 3.05%. The split of run top-ir-split (Where the drop lies, below)
+  places 10.1 of 20.7 mV in M8, 3.5 mV in the M9 spreading at the one-point feed, 3.6 mV in the
+  pin strap, 1.6 mV in the M9 mesh, 1.5 mV in the M7 bundle and joints and 0.4 mV in all cuts, at
+  ``u_ch4``'s worst VDD node. With straps at the kit's maximum width, this item stays open as a
   tool item (signoff/pending) for the release 1.1 and 1.2 configurations, which keep one feed
   point a bump. Release 1.3 (below) signs off the same layout with the bump interface.
 
