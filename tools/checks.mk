@@ -1,5 +1,6 @@
 # Equivalence and four-state reset checks of both levels (eqcheck, poppy)
 include tools/eqcheck/eqcheck.mk
+include tools/eqcheck/rtl_1_4.mk
 
 # four states from x; the kit's models of the cells that the RTL instantiates (clock gates, reset bypass)
 RESET_STDCELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
