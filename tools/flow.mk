@@ -4,6 +4,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 SDE_CHANNEL_THREADS ?= 8
+SDE_CHANNEL_PNR_RUN = $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS)
 
 ifdef SDE_CHANNEL_BUILD
 ifndef SDE_CHANNEL_RULES
