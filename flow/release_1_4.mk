@@ -34,13 +34,29 @@ power-bench-assertions:
 # The partition's own rules and scripts, run again in a build folder of its own on the partition
 # files of the 1.4 copy, with flow/sde_channel_1_4/config.mk as the overlay of its settings.
 CH14_BUILD := $(BUILD)/sde_channel_1_4
+CH14_TARGETS := $(CH14_BUILD)/port_targets
 CH14_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) SDE_CHANNEL_BUILD=$(CH14_BUILD) \
   SDE_CHANNEL_CONFIG=flow/sde_channel_1_4/config.mk SDE_CHANNEL_RTL="$(POWER_CHANNEL_FILES)" \
+  SDE_CHANNEL_OVERLAY_INPUTS="$(sort $(wildcard flow/sde_channel_1_4/*.tcl)) $(CH14_TARGETS)/targets_slow.txt $(CH14_TARGETS)/targets_fast.txt" \
   CHANNEL_BUILD=$(CURDIR)/$(CH14_BUILD)
 
-.PHONY: sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route sde_channel_1_4-views
+.PHONY: sde_channel_1_4-targets sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route \
+  sde_channel_1_4-views sde_channel_1_4-check
 
-sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route sde_channel_1_4-views:
+# The released partition's port registers behind its tree (its clock tree stage, wires estimated),
+# one corner a session.
+sde_channel_1_4-targets:
+	test -s $(SDE_CHANNEL_RESULTS)/4_cts.odb
+	mkdir -p $(CH14_TARGETS)
+	for corner in slow fast; do \
+	  TARGET_CORNER=$$corner TARGET_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TARGET_SDC=$(SDE_CHANNEL_SDC) \
+	  TARGET_FILE=$(CH14_TARGETS)/targets_$$corner.txt $(SDE_CHANNEL_PNR_RUN) \
+	    flow/sde_channel_1_4/port_targets.tcl > $(CH14_TARGETS)/targets_$$corner.log 2>&1 || exit 1; \
+	  grep -q "^PORT TARGETS" $(CH14_TARGETS)/targets_$$corner.log || exit 1; \
+	done
+
+sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route sde_channel_1_4-views \
+  sde_channel_1_4-check: sde_channel_1_4-targets
 	test -d $(POWER_SRC)/rtl
 	$(CH14_MAKE) $(patsubst sde_channel_1_4-%,sde_channel-%,$@)
 
@@ -79,3 +95,55 @@ power-breakdown: power-duty
 	python3 flow/power/breakdown.py --run $(BREAKDOWN_RUN) --netlist $(BREAKDOWN_NETLIST) \
 	  --clock-split $(BREAKDOWN_OUT)/clock_split.tsv --duty $(POWER_DUTY)/gate_duty.txt --label $(BREAKDOWN_LABEL) \
 	  > $(BREAKDOWN_OUT)/breakdown.txt; status=$$?; cat $(BREAKDOWN_OUT)/breakdown.txt; exit $$status
+
+# THE 1.4 TOP
+# The released top's layout (release 1.2's ECO'd top, fed at the landings) with the 1.4 partition's
+# views, written by the top's own rules in a build folder of their own, and its GDS with the 1.4
+# partition merged in place of the released one.
+T14_BUILD := $(BUILD)/sde_top_1_4
+CH14_RESULTS = $(CURDIR)/$(CH14_BUILD)/flow/results/asap7/sde_channel/base
+
+.PHONY: sde_top_1_4-views sde_top_1_4-gds sde_top_1_4
+
+sde_top_1_4-views:
+	test -s $(CH14_RESULTS)/6_final.odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) sde_top-views TOP_BUILD=$(T14_BUILD) TOP_PARTITION_DB=$(CH14_RESULTS)/6_final.odb
+
+sde_top_1_4-gds:
+	test -s $(ECO_BUILD)/final.gds
+	test -s $(CH14_BUILD)/final.gds
+	mkdir -p $(T14_BUILD)
+	klayout -zz -r flow/power/merge_gds.py -rd top=$(ECO_BUILD)/final.gds -rd partition=$(CH14_BUILD)/final.gds \
+	  -rd cell=sde_channel -rd out=$(T14_BUILD)/final.gds > $(T14_BUILD)/merge_gds.log 2>&1
+	grep -q "^merged" $(T14_BUILD)/merge_gds.log
+
+sde_top_1_4: sde_top_1_4-views sde_top_1_4-gds
+
+# RELEASE 1.4 IN CI
+# The 1.4 partition's layout from the 1.4 copy through its views, with its floorplan check, the
+# flow's slack at both corners and modes, and the supply pin and macro place checks against the
+# released partition; its early check on the placed layout; the sign-off command's layout checks;
+# and the lock, design and bench checks of both 1.4 configurations, the top's on its 1.4 views.
+.PHONY: flow-ci-channel14 early-channel14 layout-ci-channel14 bench-14
+
+flow-ci-channel14:
+	$(MAKE) power-src
+	$(MAKE) sde_channel_1_4-views
+	$(MAKE) sde_channel_1_4-check
+	$(PYTHON) flow/check_slack.py --level sde_channel_1_4 \
+	  $(CH14_BUILD)/final_timing_func_slow.txt $(CH14_BUILD)/final_timing_func_fast.txt \
+	  $(CH14_BUILD)/final_timing_shift_slow.txt $(CH14_BUILD)/final_timing_shift_fast.txt
+	$(MAKE) power-pins power-pins-fault power-macros power-macros-fault
+
+early-channel14:
+	signoff run signoff/sde_channel_1_4.toml --early $(CH14_BUILD)/3_place.def -j $(EARLY_CORES) \
+	  --out $(BUILD)/ci/sde_channel_1_4.early
+
+layout-ci-channel14:
+	signoff run signoff/sde_channel_1_4.toml --only placement,macros,grid,routing,slack -j $(LAYOUT_CORES) \
+	  --out $(BUILD)/ci/sde_channel_1_4.layout
+
+bench-14:
+	$(MAKE) sde_top_1_4-views
+	signoff run signoff/sde_channel_1_4.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_channel_1_4.bench
+	signoff run signoff/sde_top_1_4.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_top_1_4.bench
