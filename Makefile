@@ -129,8 +129,10 @@ eco-ci-layout:
 # CI
 # Every step runs in its own make with its own log and times under build/ci, in four lanes of one
 # step at a time. The thread counts of a lane's steps never exceed its share of the 15 cores:
-#   sources   3   model tests, the ECO's bench, both benches, the top's early check, the partition's layout checks
-#   mutants   4   coverage and mutants of both levels
+#   sources   3   model tests, the ECO's bench, both benches, the top's early check, the partition's
+#                 layout checks, then the 1.4 partition's early and layout checks and the 1.4 benches
+#   mutants   4   coverage and mutants of the partition, the 1.4 partition's layout (its port register
+#                 targets come from the partition's clock tree stage), coverage and mutants of the top
 #   layout    4   the top's layout, the ECO and its layout checks
 #   checks    4   the partition's early check, the own checks, the top's layout checks
 # The partition's layout comes first and holds both of the last two lanes (8 threads).
@@ -138,7 +140,8 @@ CI_LOGS := $(BUILD)/ci
 CI_STEP = .ci/step $(CI_LOGS)
 CI_MAKE = $(MAKE) -j1 -S --no-print-directory
 CI_STEPS = model-test eco-bench bench-channel bench-top early-top layout-channel \
-  mutants-channel mutants-top channel-layout top-layout eco-layout early-channel checks layout-top
+  channel14-layout mutants-channel mutants-top channel-layout top-layout eco-layout early-channel checks layout-top \
+  early-channel14 layout-channel14 bench-14
 
 .PHONY: $(addprefix ci-,$(CI_STEPS)) flow-ci-channel flow-ci-top bench-channel bench-top mutants-channel mutants-top \
   layout-ci-channel layout-ci-top early-channel early-top eco-ci-bench eco-ci-layout
@@ -170,11 +173,23 @@ ci-early-top: ci-bench-top ci-top-layout
 ci-layout-channel: ci-early-top ci-channel-layout
 	$(CI_STEP) layout-channel $(CI_MAKE) layout-ci-channel LAYOUT_CORES=3
 
+ci-early-channel14: ci-layout-channel ci-channel14-layout
+	$(CI_STEP) early-channel14 $(CI_MAKE) early-channel14 EARLY_CORES=3
+
+ci-layout-channel14: ci-early-channel14
+	$(CI_STEP) layout-channel14 $(CI_MAKE) layout-ci-channel14 LAYOUT_CORES=3
+
+ci-bench-14: ci-layout-channel14
+	$(CI_STEP) bench-14 $(CI_MAKE) bench-14 BENCH_CORES=3 TOP_THREADS=3
+
 # mutants
 ci-mutants-channel:
 	$(CI_STEP) mutants-channel $(CI_MAKE) mutants-channel MUTANT_CORES=4
 
-ci-mutants-top: ci-mutants-channel
+ci-channel14-layout: ci-mutants-channel ci-channel-layout
+	$(CI_STEP) channel14-layout $(CI_MAKE) flow-ci-channel14 SDE_CHANNEL_THREADS=4
+
+ci-mutants-top: ci-channel14-layout
 	$(CI_STEP) mutants-top $(CI_MAKE) mutants-top MUTANT_CORES=4
 
 # layout
