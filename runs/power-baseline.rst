@@ -67,19 +67,19 @@ Registers, RAMs and the engines' cells are named by their unit. The other cells 
 synthesis and belong to the unit whose registers their output cone reaches first; cells that reach
 only port registers or outputs are counted with the port registers.
 
-==============================  ==========  =======  =======
-Unit                            Registers   Other    Total
-==============================  ==========  =======  =======
-Engines 0 to 5 (each)           0.80-0.84   0.88-0.96  1.68-1.79
-Scheduler                       1.823       0.938    2.761
-Crossbar                        1.696       0.138    1.834
-Replay reader and gearbox       0.643       0.042    0.685
-Register block                  0.468       0.002    0.469
-Port registers and top          0.390       0.161    0.551
-Clock tree (all units)          -           4.084    4.084
-Banks (RAM, not in the goal)    -           23.688   23.688
-Playlist (RAM, not in the goal) -           2.960    2.960
-==============================  ==========  =======  =======
+===============================  =========  =========  =========
+Unit                             Registers  Other      Total
+===============================  =========  =========  =========
+Engines 0 to 5 (each)            0.80-0.84  0.88-0.96  1.68-1.79
+Scheduler                        1.823      0.938      2.761
+Crossbar                         1.696      0.138      1.834
+Replay reader and gearbox        0.643      0.042      0.685
+Register block                   0.468      0.002      0.469
+Port registers and top           0.390      0.161      0.551
+Clock tree (all units)           -          4.084      4.084
+Banks (RAM, not in the goal)     -          23.688     23.688
+Playlist (RAM, not in the goal)  -          2.960      2.960
+===============================  =========  =========  =========
 
 Register groups and their enables
 ---------------------------------
