@@ -469,3 +469,99 @@ A review of release 1.2 (commit 338a746) found four cases.
        (DR-16).
      - Run record ``top-ir-split``, Bumps at the partitions' corners; the specification, Mesh and
        bumps.
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for the partition's dynamic power was reviewed the same way before its work began and fixed
+as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-21
+     - The stand-in RAM Liberty charges 1.345 pJ on every clock edge whatever ``ce_in`` is, about
+       26.6 mW for nine macros, while a bank is accessed in about 2.6% of the cycles, so a goal on
+       the whole partition's internal and switching power could be met by one gate a RAM.
+     - high
+     - The goal is on the standard cells' dynamic power, every instance but the RAMs, by a formula
+       of the check's figures with the RAMs' Liberty leakage as a constant. Release 1.3 gives
+       20.767 mW by the same formula, equal to the instance table's sum. No RAM gate is made.
+     - ``cell_dynamic_power_mw`` in ``signoff/sde_channel_1_4.toml``; run records
+       ``power-baseline`` and ``ch14-power``.
+   * - DR-22
+     - A lighter tree undoes R-10, and a port register's leaf moves its arrival against the 5 ps
+       window of the top's tree.
+     - high
+     - The partition's tree settings are unchanged (50 ps aim, BUFx16f leaves, 40 pins within
+       20 um) and every new gate gets a leaf tree behind it; savings come from gating only. The
+       port registers keep their release 1.3 places and get leaves of their own fed to their
+       release 1.3 arrivals at both corners (Release 1.4, Partition, in the specification).
+     - The sign-off command's clock checks on the 1.4 layout; ``make port-clock``, flat, all
+       eight placements, SS and FF.
+   * - DR-23
+     - A ``sde_top_1_4`` built like ``sde_top_1_3`` would simulate the 1.3 partition files, and the
+       levels check, which compares files by path, would pass.
+     - medium
+     - One 1.4 source copy (``make power-src``) with the trigger delay and then the power patches;
+       ``designs/sde_channel_1_4.json`` and ``eco/power/design.json`` name its partition files at
+       the same paths.
+     - The levels check of ``sde_top_1_4`` against the ``sde_channel_1_4`` run named as the
+       macro's report; ``make power-bench-assertions``.
+   * - DR-24
+     - A RAM gate outside its wrapper would make the RTL-to-RTL proof read not equivalent at the
+       RAMs' clock pins in idle cycles.
+     - medium
+     - No RAM gate is made and the wrappers are unchanged, so the proof compares the RAMs at their
+       pins. A wrapper with a gate would be proved alone against the locked RAM model.
+     - ``make eqcheck-rtl-1-4``.
+   * - DR-25
+     - The [frozen] pins item compares signal pins only, and the top's M7 bundle lands cuts on the
+       partition's 26 M6 supply straps.
+     - low
+     - A project check compares the VDD and VSS pin shapes of the 1.4 abstract with release
+       1.3's, and fails on a strap moved one track in a copy (``make power-pins-fault``).
+     - ``make power-pins`` in CI and in the partition's own checks.
+
+Review of release 1.3
+---------------------
+
+A review of release 1.3 (commit a886879) found four cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-18
+     - The README had grown into a release log of about 320 lines.
+     - low
+     - The README keeps the design, one picture, the targets table of the latest release run,
+       what is closed and open, how to build and test, and the pointer to tools/. Each release's
+       account moved to its record in runs/, with a short table of releases in the README.
+     - README; runs/release-1.1.rst to runs/release-1.3.rst.
+   * - R-19
+     - The README's picture was release 1.1's merged GDS, while the released layout is the ECO'd
+       top of release 1.2.
+     - low
+     - The README shows the ECO'd top's merged GDS, drawn by the release 1.2 run; the picture
+       script on the release 1.3 build's GDS gives the same file.
+     - README; runs/release-1.3.rst, Pictures.
+   * - R-20
+     - The pending drop rows of ``sde_top`` and ``sde_top_trig_delay`` still gave the cause from
+       ``top-grid-1``.
+     - low
+     - Both rows and the specification's Drop at the top give the split of ``top-ir-split`` (10.1
+       of 20.7 mV in M8, 3.5 mV of spreading at the one-point feed, 3.6 mV in the pin strap) and
+       say that the released top closes the item under the landing feed.
+     - signoff/pending; the specification, Drop at the top.

@@ -721,3 +721,105 @@ top's locked limits, the patched RTL, the ECO's netlist and layout, its [frozen]
 drop check alone with one point a bump beside it, and then the released top's own checks
 (``make r13-checks``). The earlier tops' whole runs are ``make signoff-1.1`` and ``make
 signoff-1.2``, and their configurations and pending rows stay as recorded.
+
+Release 1.4: dynamic power at the workload
+------------------------------------------
+
+The subsystem sits on the 4 K stage, where the standard cells' dynamic power is the figure that
+counts. Release 1.4 recovers it inside the partition and keeps the function, the ports, the
+partition's abstract, the top's layout and every target of release 1.3. NUM_ENGINES stays 6, and
+each engine keeps its own clock gate.
+
+Goal
+~~~~
+
+The standard cells' dynamic power at the workload is the internal plus switching power of every
+instance but the nine RAMs, from the sign-off command's power check (typical corner, the bench's
+workload at 0.909 ns, extracted parasitics)::
+
+    cell_dynamic_power_mw = clock_power_mw + sequential_power_mw + combinational_power_mw
+                            - (leakage_power_mw - 1.1601)
+
+where 1.1601 mW is the stand-in RAM Liberty's leakage, 128.9 uW a macro. Release 1.3 gives
+20.767 mW (run record ``power-baseline``), so the goal of ``sde_channel_1_4`` is at most 17.652 mW
+(85%) with ``power_mw`` below 77.428 mW. A saving in the RAMs would count only as an estimate on the
+typical-only stand-in model and not toward the goal; release 1.4 makes none.
+
+Clock gates
+~~~~~~~~~~~
+
+The breakdown of release 1.3 (``power-baseline``) puts 6.53 mW in the registers' clock pins and
+4.08 mW in the tree, half of the figure, and finds 2,815 registers that load only under an enable
+while their clock runs in every cycle (or, for the engines' second write entry, whenever the engine
+runs). Release 1.4 (``eco/power/rtl.patch``, applied after the trigger delay patches to one source
+copy, ``make power-src``) clocks each such group through ``sde_clock_gate`` with the group's own
+load enable, open in test mode. No register changes its value in any cycle. The signals that the
+bound unit assertions name keep their names; the registers of per-engine, per-bank and per-place
+groups move into the generate blocks of their gates (``g_req[e].data_q`` in place of
+``req_data_q[e]``, which stays as a wire).
+
+======================================  =====  =======================================  ====================
+Group                                   Gates  Enable                                   Duty (1.3 registers)
+======================================  =====  =======================================  ====================
+Crossbar request, each engine           6      ``wr_valid & !req_valid_q``              1.8% (486)
+Crossbar bank input, each bank          8      ``read_sel | write_take``                2.6% (584)
+Crossbar read data                      1      ``read_done_q != 0``                     9.6% (64)
+Replay queue, each place                4      ``push`` to the place                    2.4% (260)
+Replay next entry                       1      ``entry_read_q2``                        0.01% (28)
+Replay pass and read address            1      ``cur_load | issue``                     9.6% (62)
+Replay playlist port and return         2      ``fetch_go | acc_go``; ``acc_stage_q2``  0.3% (62)
+Scheduler slot word, each slot          12     last sample of a word, or a descriptor   3.6% (288)
+Scheduler slot sample, each slot        12     issue or load                            29-32% (240)
+Register counters and read data         3      reset, a write, an event or data held    0.8-11% (256)
+Register playlist access                1      ``pl_access``                            0.3% (29)
+Engine second write entry, each engine  6      ``done_valid``                           1.8% (456)
+======================================  =====  =======================================  ====================
+
+Each gate and the flops that it drives get a leaf tree of their own from the tree builder, with
+the partition's settings of release 1.1 (design review R-10): a 50 ps aim, BUFx16f leaf drivers,
+clusters of at most 40 pins within 20 um. Operands held in idle cycles, the tree's levels above
+the leaves, sizing recovery and a RAM gate were ranked below the gates in ``power-baseline`` and
+are not part of release 1.4.
+
+Partition
+~~~~~~~~~
+
+``sde_channel_1_4`` is a new layout of the partition by its own scripts, on the 1.4 copy, with
+``flow/sde_channel_1_4/config.mk`` as an overlay of its settings, in ``build/sde_channel_1_4``. Its
+configuration includes the locked partition limits and the same port budgets. A [frozen] table keeps
+the ports, pins, pin order and outline of the released partition's DEF. Two project checks stand
+beside it: the VDD and VSS pin shapes of the 1.4 abstract against release 1.3's (``make
+power-pins``, design review DR-25) and every RAM's place (``make power-macros``). The cell area
+falls and the outline stays, so the utilization is reported, not padded back.
+
+The top's tree was balanced against the partition's clock arrival at its port registers. With the
+gates, the builder's tree comes out one level deeper, and the first 1.4 layout put the port
+registers 16.9 ps (SS) and 7.6 ps (FF) later than release 1.3's in the top's flat timing. The
+overlay therefore fixes each port register at its release 1.3 place before global placement,
+builds the tree without them, and gives each group of port registers that shared a release 1.3
+leaf a leaf buffer at that leaf's place, fed from the tap and with the drive whose arrival at both
+corners comes nearest to release 1.3's (``port_tree.tcl``). The aim is within 5 ps of release 1.3
+at SS and FF for every port register (``make port-clock``, flat, all eight placements).
+
+Equivalence
+~~~~~~~~~~~
+
+The equivalence checker takes no second RTL reference as the candidate, so ``make eqcheck-rtl-1-4``
+proves a netlist of the 1.4 copy against the release 1.3 partition RTL at every output and RAM pin,
+with clock gates taken as load enables and scan enable and test mode held low. The sign-off
+command's own check proves the same netlist against the 1.4 RTL, so both releases' RTL describe
+it; for the release the job names the layout's final netlist. Registers are compared free, not
+paired, because synthesis drops four unread ``cfg_wdata_q`` bits and joins bits of the engines'
+``calc_y0_clamped``. The RAM wrappers are unchanged and compared at the macros' pins.
+
+Top
+~~~
+
+``sde_top_1_4`` is the released top's layout (release 1.2's, fed at the landings) with the 1.4
+partition's views, written by the top's own rules from the 1.4 partition's database (``make
+sde_top_1_4-views``), and its GDS with the 1.4 partition's GDS in place of the released one
+(``make sde_top_1_4-gds``). It keeps the locked limits, the supply file and the [frozen] table of
+``sde_top_1_3``, and its design (``eco/power/design.json``) names the partition files of the 1.4
+copy at the same paths as ``sde_channel_1_4``, so that the top's bench, gate simulation and mutants
+run the 1.4 partition and the levels check compares the two runs file by file (design review
+DR-23).
