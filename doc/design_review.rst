@@ -565,3 +565,15 @@ A review of release 1.3 (commit a886879) found four cases.
        of 20.7 mV in M8, 3.5 mV of spreading at the one-point feed, 3.6 mV in the pin strap) and
        say that the released top closes the item under the landing feed.
      - signoff/pending; the specification, Drop at the top.
+   * - R-21
+     - The engine's second write buffer entry was shown unreachable only within a bounded check
+       (48 cycles from reset, once 80).
+     - low
+     - The 11-cycle limit on every engine's crossbar wait is proved for traces of any length, on
+       the bounded check's harness with free engine requests and free reader controls: PDR proves
+       the replay reader's invariants on the reader alone, and a 12-step induction then proves the
+       crossbar's invariants and the wait limit with those assumed. Z3 and ABC's induction each
+       confirmed it once. That the second entry needs a wait of at least 32 cycles stays the
+       written argument of the Verification plan, not a proof, and the bounded check stays.
+     - ``make formal-crossbar-wait-proof`` and ``formal-crossbar-wait-proof-fail`` in
+       ``checks-ci``; run record ``r21-unbounded``.

@@ -198,12 +198,15 @@ a known limit of the benches and is not exercised.
   and the four prefetch reads of bank 0 in a row. One run to 80 cycles (8 minutes) found no longer
   wait either.
 
-The check ends 48 cycles after reset, and for longer traces we rely on reasoning, not a proof. A
-waiting request is served after at most five other writes to its bank, since the arbiter is
-round-robin. The reader issues at most four reads in a row, and a STOP and a new ARM leave at least
-six cycles without a read before the next four, while a replay reads once in four cycles. Every
-state of the request registers, the arbiters and the reader's read pipeline that matters here is
-therefore reached well within 48 cycles, and the wait stays far below 32.
+The crossbar wait proof (``make formal-crossbar-wait-proof``, run record ``r21-unbounded``) holds
+the same limit for traces of any length, on the same harness. PDR proves the replay reader's
+invariants (credits, gearbox phase, the list's last word) on the reader alone. A 12-step induction
+then proves the crossbar's invariants (one grant per bank, held by a waiting request, a granted flag
+only under a held grant, and a mask above the last grant) and the wait limit, with the reader's
+invariants assumed, and a cover under the same assumptions reaches 11. It runs in about a minute,
+and ``make formal-crossbar-wait-proof-fail`` runs it on the fixed-order arbiter copy, where it must
+fail. The step from a wait of at least 32 cycles to the second entry is the argument above and is
+not proved.
 
 In the contention run every engine's head waits behind its request (2 to 21 cycles per engine), the
 longest wait is 7 cycles and no word reaches the second entry. A monitor bound into the engines saw
