@@ -34,29 +34,15 @@ power-bench-assertions:
 # The partition's own rules and scripts, run again in a build folder of its own on the partition
 # files of the 1.4 copy, with flow/sde_channel_1_4/config.mk as the overlay of its settings.
 CH14_BUILD := $(BUILD)/sde_channel_1_4
-CH14_TARGETS := $(CH14_BUILD)/port_targets
 CH14_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) SDE_CHANNEL_BUILD=$(CH14_BUILD) \
   SDE_CHANNEL_CONFIG=flow/sde_channel_1_4/config.mk SDE_CHANNEL_RTL="$(POWER_CHANNEL_FILES)" \
-  SDE_CHANNEL_OVERLAY_INPUTS="$(sort $(wildcard flow/sde_channel_1_4/*.tcl)) $(CH14_TARGETS)/targets_slow.txt $(CH14_TARGETS)/targets_fast.txt" \
   CHANNEL_BUILD=$(CURDIR)/$(CH14_BUILD)
 
-.PHONY: sde_channel_1_4-targets sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route \
+.PHONY: sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route \
   sde_channel_1_4-views sde_channel_1_4-check
 
-# The released partition's port registers behind its tree (its clock tree stage, wires estimated),
-# one corner a session.
-sde_channel_1_4-targets:
-	test -s $(SDE_CHANNEL_RESULTS)/4_cts.odb
-	mkdir -p $(CH14_TARGETS)
-	for corner in slow fast; do \
-	  TARGET_CORNER=$$corner TARGET_DB=$(SDE_CHANNEL_RESULTS)/4_cts.odb TARGET_SDC=$(SDE_CHANNEL_SDC) \
-	  TARGET_FILE=$(CH14_TARGETS)/targets_$$corner.txt $(SDE_CHANNEL_PNR_RUN) \
-	    flow/sde_channel_1_4/port_targets.tcl > $(CH14_TARGETS)/targets_$$corner.log 2>&1 || exit 1; \
-	  grep -q "^PORT TARGETS" $(CH14_TARGETS)/targets_$$corner.log || exit 1; \
-	done
-
 sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route sde_channel_1_4-views \
-  sde_channel_1_4-check: sde_channel_1_4-targets
+  sde_channel_1_4-check:
 	test -d $(POWER_SRC)/rtl
 	$(CH14_MAKE) $(patsubst sde_channel_1_4-%,sde_channel-%,$@)
 
@@ -147,3 +133,32 @@ bench-14:
 	$(MAKE) sde_top_1_4-views
 	signoff run signoff/sde_channel_1_4.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_channel_1_4.bench
 	signoff run signoff/sde_top_1_4.toml --only lock,design,bench -j $(BENCH_CORES) --out $(BUILD)/ci/sde_top_1_4.bench
+
+# OWN CHECKS OF THE 1.4 TOP
+# The top's targets on the released top with the 1.4 partition: flat timing with both levels'
+# parasitics, the clock targets and clock pin slew at SS and FF, port register spread, hold buffers,
+# SLVT share, and the drop at both levels, fed at the landings.
+T14_TARGETS := $(T14_BUILD)/targets
+
+.PHONY: r14-targets r14-checks
+
+r14-targets:
+	$(MAKE) targets-signoff TARGETS_TOP_RESULTS=$(ECO_RESULTS) TARGETS_TOP_DEF=$(ECO_BUILD)/final.def \
+	  TARGETS_CHANNEL_RESULTS=$(CH14_RESULTS) TARGETS_CHANNEL_DEF=$(CH14_BUILD)/final.def \
+	  TARGETS_PARTITION_LEF=$(T14_BUILD)/views/sde_channel.lef TARGETS_PARTITION_VIEWS=$(T14_BUILD)/views \
+	  TARGETS_SOURCES=$(R13_SUPPLY) TARGETS_BUILD=$(T14_TARGETS)
+
+# Every own check of release 1.4: the targets above, the port registers' clock against release 1.3,
+# the supply pins and macro places with their faults, the proof against the 1.3 RTL on the layout's
+# netlist, both benches with the unit assertions and the long-segment scheduler test on the 1.4
+# copy, and the power breakdown of the 1.4 partition's run.
+r14-checks:
+	status=0; \
+	$(MAKE) r14-targets || status=1; \
+	$(MAKE) port-clock || status=1; \
+	$(MAKE) power-pins power-pins-fault power-macros power-macros-fault || status=1; \
+	$(MAKE) eqcheck-rtl-1-4 EQCHECK_RTL_1_4_NETLIST=$(CH14_RESULTS)/6_final.v || status=1; \
+	$(MAKE) power-bench-assertions power-long-segments power-long-segments-fault || status=1; \
+	$(MAKE) power-breakdown BREAKDOWN_RUN=$(BUILD)/signoff/sde_channel_1_4 BREAKDOWN_NETLIST=$(CH14_RESULTS)/6_final.v \
+	  BREAKDOWN_LABEL=release-1.4 || status=1; \
+	exit $$status

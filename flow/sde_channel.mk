@@ -21,8 +21,7 @@ include tools/flow.mk
 # The flow follows its own results only, so a stage whose settings or hooks have changed in content
 # since its results were made is cleared with every later stage, and the next run starts there. A
 # stamp beside the results keeps the inputs' checksums of each stage.
-SDE_CHANNEL_OVERLAY_INPUTS ?=
-SDE_CHANNEL_FLOORPLAN_INPUTS = $(sort flow/sde_channel/config.mk $(SDE_CHANNEL_CONFIG)) $(SDE_CHANNEL_OVERLAY_INPUTS) flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
+SDE_CHANNEL_FLOORPLAN_INPUTS = $(sort flow/sde_channel/config.mk $(SDE_CHANNEL_CONFIG)) flow/sde_channel/pins.tcl flow/sde_channel/scan_swap.tcl \
   flow/sde_channel/macros.tcl flow/sde_channel/regions.tcl flow/sde_channel/pdn.tcl
 SDE_CHANNEL_PLACE_INPUTS = flow/sde_channel/scan_stitch.tcl flow/sde_channel/place_repair.tcl
 SDE_CHANNEL_CTS_INPUTS = flow/sde_channel/cts_setup.tcl flow/sde_channel/cts_ports.tcl flow/sde_channel/scan_restitch.tcl

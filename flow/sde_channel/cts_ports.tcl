@@ -153,11 +153,6 @@ foreach entry $split_nets {
 global_connect
 detailed_placement
 
-# A layout may give its port registers leaves of their own here (release 1.4's overlay does).
-if {[info exists ::env(PORT_TREE_TCL)] && $::env(PORT_TREE_TCL) ne ""} {
-  source $::env(PORT_TREE_TCL)
-}
-
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # CLOCK WIRES
