@@ -25,7 +25,7 @@ PYTHON ?= python3
 help:
 	@echo "make ci        checks run on every landing"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
-	@echo "make signoff-1.1 signoff-1.2   the earlier tops' whole runs, after make signoff"
+	@echo "make signoff-1.1 signoff-1.2 signoff-1.3   the earlier releases' whole runs, after make signoff"
 
 $(BUILD):
 	mkdir -p $(BUILD)
@@ -106,6 +106,7 @@ checks-ci:
 	$(MAKE) scan-sim-channel scan-sim-top
 	$(MAKE) bench-assertions bench-assertions-fail
 	$(MAKE) formal-crossbar-wait formal-crossbar-wait-fail
+	$(MAKE) formal-crossbar-wait-proof formal-crossbar-wait-proof-fail
 
 # RELEASE 1.2 ECO IN CI
 # The ECO's bench on the patched copy with the lock and design checks, the ECO stage on the routed
@@ -218,7 +219,8 @@ ci-layout-top: ci-checks
 # with), both levels' final netlists with scan, parasitics, constraints and GDS files, and the clock
 # tree and flat timing reports of the targets, listed in a manifest. From release 1.2 the top's views
 # and reports are those of the ECO'd top, and the manifest names the ECO. From release 1.3 the top's
-# feed points at the bumps' landings go with them, as the integration notes' bump interface.
+# feed points at the bumps' landings go with them, as the integration notes' bump interface. From
+# release 1.4 the partition, its views, the top's GDS and the reports are those of the 1.4 partition.
 HANDOFF := $(BUILD)/handoff
 CHANNEL_RESULTS := $(BUILD)/sde_channel/flow/results/asap7/sde_channel/base
 TOP_FINAL_RESULTS := $(BUILD)/sde_top/orfs/results/asap7/sde_top/base
@@ -231,43 +233,61 @@ SIGNOFF_FLAGS ?=
 RUN ?=
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 
+# The partition handed over is release 1.4's: its GDS, netlist and parasitics, and the top's views of it.
+HANDOFF_CHANNEL_BUILD ?= $(CH14_BUILD)
+HANDOFF_CHANNEL_RESULTS ?= $(CH14_RESULTS)
+HANDOFF_VIEWS ?= $(T14_BUILD)/views
+HANDOFF_TOP_GDS ?= $(T14_BUILD)/final.gds
+HANDOFF_TARGETS ?= $(T14_TARGETS)
+
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sde_channel $(HANDOFF)/sde_top
-	cp $(BUILD)/sde_channel/final.gds $(BUILD)/sde_top/views/sde_channel.lef $(BUILD)/sde_top/views/sde_channel_slow.lib \
-	  $(BUILD)/sde_top/views/sde_channel_typical.lib $(BUILD)/sde_top/views/sde_channel_fast.lib \
-	  $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.spef flow/sdc/sde_channel_func.sdc flow/sdc/sde_channel_shift.sdc \
-	  $(HANDOFF)/sde_channel/
-	cp $(ECO_BUILD)/final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
+	cp $(HANDOFF_CHANNEL_BUILD)/final.gds $(HANDOFF_VIEWS)/sde_channel.lef $(HANDOFF_VIEWS)/sde_channel_slow.lib \
+	  $(HANDOFF_VIEWS)/sde_channel_typical.lib $(HANDOFF_VIEWS)/sde_channel_fast.lib \
+	  $(HANDOFF_CHANNEL_RESULTS)/6_final.v $(HANDOFF_CHANNEL_RESULTS)/6_final.spef flow/sdc/sde_channel_func.sdc \
+	  flow/sdc/sde_channel_shift.sdc $(HANDOFF)/sde_channel/
+	cp $(HANDOFF_TOP_GDS) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef \
 	  flow/sdc/sde_top_func.sdc flow/sdc/sde_top_shift.sdc $(HANDOFF)/sde_top/
 	cp $(R13_SUPPLY) $(HANDOFF)/sde_top/bump_feed_points.toml
-	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) HANDOFF_REPORTS=$(ECO_BUILD)/targets HANDOFF_ECO=$(ECO_NAME) \
+	$(MAKE) handoff-manifest HANDOFF=$(HANDOFF) HANDOFF_REPORTS=$(HANDOFF_TARGETS) HANDOFF_ECO=$(ECO_NAME) \
 	  $(if $(RUN),HANDOFF_TOP_RUN=$(RUN) HANDOFF_TOP_COMMIT=$(COMMIT) HANDOFF_CHANNEL_RUN=$(RUN) HANDOFF_CHANNEL_COMMIT=$(COMMIT))
 
 # WHOLE SIGN-OFF
-# Every level from a clean build to GDS with the trigger delay ECO, the sign-off command on the
-# partition and on the released top (release 1.3), its drop check again with one point a bump, the
-# flow's own checks, the released top's own checks and the hand-off views. Each step runs even when an earlier one failed, and the goal fails
-# if any did. The whole runs go one at a time, at SIGNOFF_JOBS each.
+# Every level from a clean build to GDS: the released partition and top with the trigger delay ECO,
+# then the 1.4 partition and the 1.4 top's views and GDS; the sign-off command on sde_channel_1_4
+# and on sde_top_1_4, the flow's own checks, the 1.4 own checks and the hand-off views. Each step
+# runs even when an earlier one failed, and the goal fails if any did. The whole runs go one at a
+# time, at SIGNOFF_JOBS each. Release 1.3's whole runs are make signoff-1.3.
 SIGNOFF_JOBS ?= 6
 
 signoff:
-	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff $(BUILD)/$(ECO_NAME)
+	rm -rf $(BUILD)/sde_channel $(BUILD)/sde_top $(BUILD)/targets $(BUILD)/signoff $(BUILD)/$(ECO_NAME) \
+	  $(CH14_BUILD) $(T14_BUILD) $(POWER_BUILD)
 	$(MAKE) flow-ci
 	status=0; \
 	$(MAKE) eco-src eco || status=1; \
-	signoff run signoff/sde_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
-	signoff run signoff/$(R13_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
-	$(MAKE) r13-one-point || status=1; \
+	$(MAKE) power-src sde_channel_1_4-views sde_top_1_4 || status=1; \
+	signoff run signoff/sde_channel_1_4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel_1_4 || status=1; \
+	signoff run signoff/sde_top_1_4.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_top_1_4 || status=1; \
 	$(MAKE) checks-ci || status=1; \
-	$(MAKE) r13-checks || status=1; \
+	$(MAKE) r14-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# EARLIER TOPS
-# The whole runs of the release 1.1 top and of the release 1.2 ECO'd top, with their own checks, on
-# the layouts that make signoff built (both are rebuilt there, since 1.3 keeps the 1.2 layout).
-.PHONY: signoff-1.1 signoff-1.2
+# EARLIER RELEASES
+# The whole runs of release 1.3 (the partition and the released top, its drop check with one point a
+# bump and its own checks), of the release 1.1 top and of the release 1.2 ECO'd top, with their own
+# checks, on the layouts that make signoff built.
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3
+
+signoff-1.3:
+	status=0; \
+	signoff run signoff/sde_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sde_channel || status=1; \
+	signoff run signoff/$(R13_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF) || status=1; \
+	$(MAKE) r13-one-point || status=1; \
+	$(MAKE) r13-checks || status=1; \
+	exit $$status
 
 signoff-1.1:
 	status=0; \
