@@ -500,11 +500,13 @@ as below.
        window of the top's tree.
      - high
      - The partition's tree settings are unchanged (50 ps aim, BUFx16f leaves, 40 pins within
-       20 um) and every new gate gets a leaf tree behind it; savings come from gating only. The
-       port registers keep their release 1.3 places and get leaves of their own fed to their
-       release 1.3 arrivals at both corners (Release 1.4, Partition, in the specification).
-     - The sign-off command's clock checks on the 1.4 layout; ``make port-clock``, flat, all
-       eight placements, SS and FF.
+       20 um) and every new gate gets a leaf tree behind it; savings come from gating only. 112
+       engine clock pins reach 60.9 ps at SS in the top's flat timing (open), and a 45 ps aim made
+       the tree deeper still. The port register window is not met: the 1.4 tree is a level deeper and the
+       port registers arrive 16.9 ps (SS) and 7.6 ps (FF) late on average. Leaves of their own
+       for the port registers were tried and taken out again (run record ``ch14-port``). Open.
+     - The top's clock targets at SS and FF on the 1.4 partition (``make r14-targets``); ``make
+       port-clock``, flat, all eight placements, SS and FF.
    * - DR-23
      - A ``sde_top_1_4`` built like ``sde_top_1_3`` would simulate the 1.3 partition files, and the
        levels check, which compares files by path, would pass.

@@ -792,14 +792,21 @@ beside it: the VDD and VSS pin shapes of the 1.4 abstract against release 1.3's 
 power-pins``, design review DR-25) and every RAM's place (``make power-macros``). The cell area
 falls and the outline stays, so the utilization is reported, not padded back.
 
-The top's tree was balanced against the partition's clock arrival at its port registers. With the
-gates, the builder's tree comes out one level deeper, and the first 1.4 layout put the port
-registers 16.9 ps (SS) and 7.6 ps (FF) later than release 1.3's in the top's flat timing. The
-overlay therefore fixes each port register at its release 1.3 place before global placement,
-builds the tree without them, and gives each group of port registers that shared a release 1.3
-leaf a leaf buffer at that leaf's place, fed from the tap and with the drive whose arrival at both
-corners comes nearest to release 1.3's (``port_tree.tcl``). The aim is within 5 ps of release 1.3
-at SS and FF for every port register (``make port-clock``, flat, all eight placements).
+The top's tree was balanced against the partition's clock arrival at its port registers, so each
+port register must stay within 5 ps of release 1.3's at SS and FF (``make port-clock``, flat, all
+eight placements). With the gates, the tree builder's tree comes out one level deeper, and the 1.4
+partition puts the port registers 16.9 ps (SS) and 7.6 ps (FF) later than release 1.3's on average.
+Leaves of their own for the port registers, fed to release 1.3's arrivals, brought the mean within
+3 ps but left a spread of about 6 ps, and broke the skew inside the partition, the insertion delay
+and the clock pin slew (run record ``ch14-port``); they are not in the flow. The window is open
+(Closed and open, in the README).
+
+The overlay keeps the partition's tree settings of release 1.1 (a 50 ps aim, BUFx16f leaf
+drivers, 40 pins within 20 um). The first layout routed 112 engine clock pins to 60.9 ps at SS in
+the top's flat timing, against 60 ps; a 45 ps aim made the tree deeper still (latency 225 to 295 ps
+at SS, skew 70 ps) and was dropped, so that item is open too. The overlay's slew and load repairs
+keep 20% in hand, since the first layout routed the scan enable to 51 register pins past the
+320 ps limit (run record ``ch14-power``).
 
 Equivalence
 ~~~~~~~~~~~

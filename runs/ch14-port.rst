@@ -54,10 +54,36 @@ and the 1.4 leaves, so the SS and FF misses do not move together.
 measurement there read up to 27 ps at the estimate stage. ``ch14-port-4`` estimates the wires again
 after each choice.
 
+The top's targets on ch14-port-4's layout
+-----------------------------------------
+
+The same leaves, rebuilt by make at eight threads (identical figures), were timed with the
+released top (``make r14-targets``) and signed off alone:
+
+* The port registers sit about 20 ps earlier than the rest of the 1.4 partition, whose tree stays
+  a level deeper, so the skew inside each partition reads 98.6 ps at SS against 60 ps, and the
+  insertion to the latest RAM clock pin 663.4 ps against 650 ps.
+* The leaves that the search picked include BUFx3 to BUFx6f drives, whose port register pins reach
+  65.9 ps of slew at SS against 60 ps: lighter leaves, which design review R-10 and DR-22 rule
+  out.
+* Flat setup missed by 4.6 ps at SS, the partition's hold buffers came to 7.05% of its cell area,
+  and the partition's own sign-off missed hold by 0.54 ps at FF (a gated bank input register to
+  its RAM's data pin); it read 17.182 mW for the goal's figure.
+
+The first layout, timed the same way, passed flat timing (setup +8.2 ps at SS, hold +9.2 ps at FF,
+67.6 ps of hold from the top's stations to the port registers), hold buffers (6.34%), insertion
+(612.6 ps) and skew (59.0 ps inside a partition, 69.4 ps across the levels), and missed only the
+clock pin slew at 112 engine pins (60.9 ps at SS).
+
+The port register leaves were therefore taken out of the flow again (their scripts are in commit
+da8a3d3, flow/sde_channel_1_4/); the 1.4 partition is the tree builder's with the changes of run
+record ``ch14-power``, and the port register window stays open.
+
 Next
 ----
 
-Not closed. A leaf that copies the release 1.3 leaf whole, with the same driver and the loads of
-its other registers as dummy loads, and a tap matched at the leaf's input, would leave only the
-tree above it to match; a second buffer stage with its own drive would give a finer choice of
-points. Neither was tried in this session.
+Not closed. The window needs a 1.4 tree no deeper than release 1.3's, not leaves of their own for
+the port registers: the gates driven from a branch of their own near the root (design review
+DR-22's levels above the leaves), so that the tree builder need not pad the ungated registers, or a
+scripted ECO on the routed partition that moves each port register group by its measured
+difference, with the leaves kept at BUFx16f. Neither was tried in this session.

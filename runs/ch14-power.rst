@@ -1,0 +1,86 @@
+ch14-power: the 1.4 partition's power, clock and sign-off
+=========================================================
+
+The first layout of ``sde_channel_1_4`` (commit cd58525's patch, the partition's own settings, no
+overlay change; ``make sde_channel_1_4-views``, eight threads), its power from the sign-off
+command's power check (``signoff run signoff/sde_channel_1_4.toml --only power``, typical corner,
+the workload at 0.909 ns) and its breakdown by the same script as run record ``power-baseline``.
+
+Goal
+----
+
+============================  ==========  ==========  ==========
+Figure (mW)                   1.3         1.4         Change
+============================  ==========  ==========  ==========
+cell_dynamic_power_mw         20.767      17.237      -3.530
+  share of 1.3                100%        83.0%       goal 85%
+power_mw                      77.429      73.896      -3.533
+clock_power_mw                4.087       3.418       -0.669
+sequential_power_mw           9.915       6.904       -3.011
+combinational_power_mw        6.822       6.969       +0.147
+leakage_power_mw              1.217       1.214       -0.003
+============================  ==========  ==========  ==========
+
+The goal is met with 0.415 mW in hand. The RAMs are unchanged (26.645 mW internal and switching
+in both), so the whole saving is in the standard cells.
+
+By class and unit
+-----------------
+
+======================================  ==========  ==========
+Class (mW)                              1.3         1.4
+======================================  ==========  ==========
+Clock tree buffers and gates            4.084       3.413
+Register clock pins                     6.532       3.459
+Register data and internal              3.357       3.418
+Combinational                           6.793       6.946
+Standard cells                          20.767      17.237
+======================================  ==========  ==========
+
+==============================  ==========  ==========
+Unit (mW)                       1.3         1.4
+==============================  ==========  ==========
+Scheduler                       2.761       2.399
+Crossbar                        1.834       0.491
+Replay reader and gearbox       0.685       0.152
+Register block                  0.469       0.087
+Engines 0 to 5 (each)           1.68-1.79   1.65-1.76
+Port registers and top          0.551       0.573
+Clock tree (all units)          4.084       3.413
+==============================  ==========  ==========
+
+The 57 gates took 3.07 mW off the register clock pins and 0.67 mW off the tree, against the
+breakdown's estimate of 4.09 mW before the gates' own cost; the new gates and leaves cost about
+0.2 mW of that, and the combinational power rose 0.15 mW with the new layout. The crossbar, replay
+reader and register block now hold a quarter of their 1.3 power.
+
+Layout and clock
+----------------
+
+Synthesis gave 32,944 cells against 35,221 (the enable multiplexers went), with the same 9,058
+registers, and the layout 87 clock gates (30 before), 585 tree buffers (337), and a tree of seven
+levels (six). At SS the registers' clock latency is 193.1 to 246.4 ps (178.3 to 227.1 in 1.3),
+skew 53.3 ps (48.8). The flow's final timing met setup by 8.3 ps at SS and hold by 9.2 ps at FF.
+
+The sign-off command's whole run on this layout (before the overlay) passed 28 checks and failed
+``electrical``: the scan enable reached 51 register pins at 446 ps of slew at SS against 320 ps,
+through a resizer buffer whose input the repair at global routing had met on its estimates. The
+mutant check left survivors 17 and 100, known from release 1.3, and a new one, 30 (bit 6 of a
+scheduler slot's word count stuck at 0), which the locked bench cannot reach since no segment of
+its data is longer than 32 words; ``make power-long-segments`` kills it outside the bench.
+
+With the released top (``make r14-targets``), flat timing passed (setup +8.2 ps at SS, hold +9.2 ps
+at FF, 67.6 ps of hold from the top's stations to the port registers), as did hold buffers (6.34%
+of the partition's cell area, 6.21% in all), SLVT (5.63%), insertion (612.6 ps) and skew (59.0 ps
+inside a partition, 69.4 ps across the levels). The clock pin slew reached 60.9 ps at SS at 112
+engine registers against 60 ps, and the port registers moved by +16.9 ps (SS) and +7.6 ps (FF) on
+average (run record ``ch14-port``).
+
+Changes that followed
+---------------------
+
+* Port register leaves of their own: tried and taken out (``ch14-port``).
+* A 45 ps aim for the tree (``ch14-slew45``): latency 224.9 to 295.1 ps and skew 70.1 ps at SS,
+  the port registers at 263.5 ps, and hold at -5.1 ps at FF in the flow's own timing. Dropped.
+* The overlay's slew and load repairs keep 20% in hand (``SLEW_MARGIN``, ``CAP_MARGIN``) against
+  the scan enable's miss; its effect is in the release 1.4 partition's run.
