@@ -132,8 +132,8 @@ eco-ci-layout:
 # step at a time. The thread counts of a lane's steps never exceed its share of the 15 cores:
 #   sources   3   model tests, the ECO's bench, both benches, the top's early check, the partition's
 #                 layout checks, then the 1.4 partition's early and layout checks and the 1.4 benches
-#   mutants   4   coverage and mutants of the partition, the 1.4 partition's layout (its port register
-#                 targets come from the partition's clock tree stage), coverage and mutants of the top
+#   mutants   4   coverage and mutants of the partition, the 1.4 partition's layout, coverage and
+#                 mutants of the top
 #   layout    4   the top's layout, the ECO and its layout checks
 #   checks    4   the partition's early check, the own checks, the top's layout checks
 # The partition's layout comes first and holds both of the last two lanes (8 threads).
@@ -187,7 +187,7 @@ ci-bench-14: ci-layout-channel14
 ci-mutants-channel:
 	$(CI_STEP) mutants-channel $(CI_MAKE) mutants-channel MUTANT_CORES=4
 
-ci-channel14-layout: ci-mutants-channel ci-channel-layout
+ci-channel14-layout: ci-mutants-channel
 	$(CI_STEP) channel14-layout $(CI_MAKE) flow-ci-channel14 SDE_CHANNEL_THREADS=4
 
 ci-mutants-top: ci-channel14-layout
