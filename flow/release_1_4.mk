@@ -162,3 +162,14 @@ r14-checks:
 	$(MAKE) power-breakdown BREAKDOWN_RUN=$(BUILD)/signoff/sde_channel_1_4 BREAKDOWN_NETLIST=$(CH14_RESULTS)/6_final.v \
 	  BREAKDOWN_LABEL=release-1.4 || status=1; \
 	exit $$status
+
+# PICTURE
+# The routed 1.4 partition drawn by the partition's picture script, scaled to 500 pixels.
+CH14_PICTURE ?= runs/images/ch14-route-1_sde_channel_1_4.png
+
+.PHONY: sde_channel_1_4-picture
+
+sde_channel_1_4-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CURDIR)/$(CH14_BUILD)/final.def LAYOUT_IMAGE=$(CURDIR)/$(CH14_PICTURE) \
+	  openroad -exit flow/sde_channel/image.tcl > $(CH14_BUILD)/picture.log 2>&1
+	convert $(CH14_PICTURE) -resize 500x500 -colors 64 $(CH14_PICTURE)

@@ -84,3 +84,55 @@ Changes that followed
   the port registers at 263.5 ps, and hold at -5.1 ps at FF in the flow's own timing. Dropped.
 * The overlay's slew and load repairs keep 20% in hand (``SLEW_MARGIN``, ``CAP_MARGIN``) against
   the scan enable's miss; its effect is in the release 1.4 partition's run.
+
+The 1.4 partition (ch14-route-1)
+--------------------------------
+
+The layout of the flow as committed in e9539f8 (the partition's tree settings, slew and load
+repairs with 20% in hand), rebuilt by ``make sde_channel_1_4-views`` at eight threads, and the
+sign-off command's whole run on it with ``--record`` (figures in runs/signoff.csv):
+
+============================  ===========  =================  ==================
+Figure                        1.3          1.4 first layout   1.4 (ch14-route-1)
+============================  ===========  =================  ==================
+Sign-off                      PASS (29)    FAIL (electrical)  PASS (29)
+cell_dynamic_power_mw         20.767       17.237             17.185 (82.75%)
+power_mw                      77.429       73.896             73.853
+Clock tree buffers and gates  4.084        3.413              3.338
+Register clock pins           6.532        3.459              3.451
+Register data and internal    3.357        3.418              3.405
+Combinational                 6.793        6.946              6.991
+Setup at SS (ps)              +27.5        +13.0              +35.2
+Hold at FF (ps)               +4.5         +5.7               +2.0
+Cell area (um2)               6,702        6,650.7            6,636.0
+Clock latency at SS (ps)      178.3-227.1  193.1-246.4        183.7-254.1
+Skew at SS (ps)               48.8         53.3               70.4
+============================  ===========  =================  ==================
+
+With the released top (``make r14-targets``): flat timing passes (setup +11.6 ps at SS, hold
++3.4 ps at FF), as do hold buffers (6.37% of the partition's cell area, 6.24% in all), SLVT and
+insertion (616.3 ps). Three clock targets miss: the skew inside each partition (70.4 ps at SS
+against 60 ps, its latest sinks behind the crossbar's bank input gates), the clock pin slew at 64
+engine registers (60.3 ps at SS against 60 ps) and the spread of the sample port registers
+(30.7 ps against 30 ps). ``make port-clock`` reads the port registers +7.3 ps (early) and +8.3 ps
+(late) later at SS and -0.3 ps at FF on average, with a spread of 5 to 8 ps; 1,994 of 3,536
+register-corner pairs miss the 5 ps window, the worst by 28.4 ps. The skew and the port register
+window rest on the same cause (run record ``ch14-port``, Next), and stay open.
+
+.. image:: images/ch14-route-1_sde_channel_1_4.png
+   :width: 400
+   :alt: the routed 1.4 partition, the eight banks and the playlist with the engines around them
+
+The picture is ``make sde_channel_1_4-picture`` on this layout. The sign-off command's verdict
+lines of the whole run::
+
+    PASS  electrical   13 of 13 items passed, 207 s
+    PASS  slack        36 of 36 items passed, 210 s
+    PASS  power        3 of 3 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 733 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sde_channel_1_4: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant check's survivors are 17 and 100, as in release 1.3, and 30 (the scheduler word count,
+killed outside the bench by ``make power-long-segments``).

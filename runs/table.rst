@@ -33,4 +33,7 @@ r13-landing     top         sign-off      387b206      +15.0    0        +10.5  
 release-1.3     both        make signoff  a886879      +15.0    0        +10.5     0      0           PASS both levels; top at landings
 power-base      channel     power check   a886879      \-       \-       \-        \-     \-          1.3 partition: 20.767 mW cell dyn.
 r21-unbounded   channel     formal proof  991a513      \-       \-       \-        \-     \-          crossbar wait at most 11 cycles
+ch14-power-1    channel     final (GDS)   cd58525      +13.0    0        +5.7      0      0           6,651; 17.237 mW; electrical miss
+ch14-port-4     channel     final (GDS)   da8a3d3      +40.5    0        -0.5      0      0           6,746; port leaves; dropped
+ch14-route-1    channel     final (GDS)   e9539f8      +35.2    0        +2.0      0      0           6,636; PASS, 17.185 mW (82.75%)
 ==============  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
