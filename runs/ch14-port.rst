@@ -79,11 +79,26 @@ The port register leaves were therefore taken out of the flow again (their scrip
 da8a3d3, flow/sde_channel_1_4/); the 1.4 partition is the tree builder's with the changes of run
 record ``ch14-power``, and the port register window stays open.
 
+Port registers at their release 1.3 places alone (ch14-port-5)
+---------------------------------------------------------------
+
+On ch14-route-1, the release 1.4 partition, the sample port registers and their input buffers sit
+about 65 um from their pins on the south edge (``input103`` at (10.3, 66.7) um against (10.0, 1.4)
+in release 1.3), so the 1.4 abstract gives ``smp_data`` pins up to 15.6 fF against 0.63 fF, and the
+top's drivers reach 0.757 ns of slew at SS on 91 pins (the top's ``electrical`` check, run record
+``ch14-power``). A scratch layout of the same flow with only the port register placement of
+ch14-port-4 (fixed at their 1.3 places before global placement, the tree builder's leaves; overlay
+and scripts outside the project, from commit da8a3d3) brought the input buffers back beside the
+pins (``input103`` at (10.1, 1.6) um), met the flow's timing (setup +9.8 ps at SS, hold +36.5 ps at
+the slow corner's report) with a partition skew of 65.1 ps at SS, and left the port registers
++8.7 ps (SS) and +2.5 ps (FF) late on average with a spread of 7 to 13 ps (2,340 misses).
+
 Next
 ----
 
-Not closed. The window needs a 1.4 tree no deeper than release 1.3's, not leaves of their own for
-the port registers: the gates driven from a branch of their own near the root (design review
+Not closed. The port registers need their release 1.3 places (for the top's input slew as much as
+for their clock), and the window needs a 1.4 tree no deeper than release 1.3's, not leaves of their
+own for the port registers: the gates driven from a branch of their own near the root (design review
 DR-22's levels above the leaves), so that the tree builder need not pad the ungated registers, or a
 scripted ECO on the routed partition that moves each port register group by its measured
 difference, with the leaves kept at BUFx16f. Neither was tried in this session.
