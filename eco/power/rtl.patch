@@ -1,6 +1,6 @@
 diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
 --- a/rtl/sde_bank_xbar.sv	2026-12-25 22:12:05.940271547 +0000
-+++ b/rtl/sde_bank_xbar.sv	2026-12-25 22:19:57.890388948 +0000
++++ b/rtl/sde_bank_xbar.sv	2026-12-26 01:18:13.304026718 +0000
 @@ -4,6 +4,7 @@
  ) (
    input  logic                         clk_core,
@@ -9,19 +9,12 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
  
    // ENGINE WRITE REQUESTS
    input  logic [NUM_ENGINES-1:0]       wr_valid,
-@@ -66,15 +67,32 @@
+@@ -66,15 +67,34 @@
      end
    end
  
 -  always_ff @(posedge clk_core) begin
 -    for (int e = 0; e < NUM_ENGINES; e++) begin
--      if (wr_valid[e] && !req_valid_q[e]) begin
--        req_bank_q[e]     <= NUM_BANKS'(1) << wr_addr[e][2:0];
--        req_row_q[e]      <= wr_addr[e][10:3];
--        req_data_q[e]     <= wr_data[e];
--        req_seg_last_q[e] <= wr_seg_last[e];
--      end
--    end
 +  // Each engine's request register is clocked only in the cycle that takes a request.
 +  for (genvar e = 0; e < NUM_ENGINES; e++) begin : g_req
 +    logic                 clk_req;
@@ -38,11 +31,17 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
 +    );
 +
 +    always_ff @(posedge clk_req) begin
-+      bank_q     <= NUM_BANKS'(1) << wr_addr[e][2:0];
-+      row_q      <= wr_addr[e][10:3];
-+      data_q     <= wr_data[e];
-+      seg_last_q <= wr_seg_last[e];
-+    end
+       if (wr_valid[e] && !req_valid_q[e]) begin
+-        req_bank_q[e]     <= NUM_BANKS'(1) << wr_addr[e][2:0];
+-        req_row_q[e]      <= wr_addr[e][10:3];
+-        req_data_q[e]     <= wr_data[e];
+-        req_seg_last_q[e] <= wr_seg_last[e];
++        bank_q     <= NUM_BANKS'(1) << wr_addr[e][2:0];
++        row_q      <= wr_addr[e][10:3];
++        data_q     <= wr_data[e];
++        seg_last_q <= wr_seg_last[e];
+       end
+     end
 +
 +    assign req_bank_q[e]     = bank_q;
 +    assign req_row_q[e]      = row_q;
@@ -51,7 +50,7 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
    end
  
    // READ BANK SELECT
-@@ -176,18 +194,35 @@
+@@ -176,18 +196,35 @@
      end
    end
  
@@ -74,10 +73,9 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
 +    always_ff @(posedge clk_bank) begin
        if (read_sel[b]) begin
 -        bank_addr[b] <= rd_addr[10:3];
--      end else if (write_take[b]) begin
--        bank_addr[b] <= select_row[b];
 +        addr_q <= rd_addr[10:3];
-+      end else begin
+       end else if (write_take[b]) begin
+-        bank_addr[b] <= select_row[b];
 +        addr_q <= select_row[b];
        end
        if (write_take[b]) begin
@@ -94,14 +92,11 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
    end
  
    assign word_written    = bank_ce & bank_we;
-@@ -216,10 +251,17 @@
+@@ -216,7 +253,16 @@
      end
    end
  
 -  always_ff @(posedge clk_core) begin
--    if (read_done_q != '0) begin
--      rd_data <= read_merge;
--    end
 +  logic clk_read;
 +
 +  sde_clock_gate u_read_gate (
@@ -112,10 +107,9 @@ diff -ruN a/rtl/sde_bank_xbar.sv b/rtl/sde_bank_xbar.sv
 +  );
 +
 +  always_ff @(posedge clk_read) begin
-+    rd_data <= read_merge;
-   end
- 
-   // BUSY
+     if (read_done_q != '0) begin
+       rd_data <= read_merge;
+     end
 diff -ruN a/rtl/sde_channel.sv b/rtl/sde_channel.sv
 --- a/rtl/sde_channel.sv	2026-12-25 22:12:05.940319899 +0000
 +++ b/rtl/sde_channel.sv	2026-12-25 22:17:48.167709541 +0000
@@ -145,7 +139,7 @@ diff -ruN a/rtl/sde_channel.sv b/rtl/sde_channel.sv
      .cfg_addr        (cfg_addr_q),
 diff -ruN a/rtl/sde_channel_regs.sv b/rtl/sde_channel_regs.sv
 --- a/rtl/sde_channel_regs.sv	2026-12-25 22:12:05.940384948 +0000
-+++ b/rtl/sde_channel_regs.sv	2026-12-25 22:17:48.166611865 +0000
++++ b/rtl/sde_channel_regs.sv	2026-12-26 01:18:13.307213557 +0000
 @@ -4,6 +4,7 @@
  ) (
    input  logic                   clk_core,
@@ -203,15 +197,11 @@ diff -ruN a/rtl/sde_channel_regs.sv b/rtl/sde_channel_regs.sv
        framing_errors_q  <= ((cfg_wr && cfg_addr == ADDR_FRAMING_ERRORS) ? '0 : framing_errors_q)
                             + {31'd0, framing_error_q};
        dropped_beats_q   <= ((cfg_wr && cfg_addr == ADDR_DROPPED_BEATS) ? '0 : dropped_beats_q)
-@@ -216,11 +242,18 @@
+@@ -216,7 +242,16 @@
      end
    end
  
 -  always_ff @(posedge clk_core) begin
--    if (pl_access) begin
--      acc_write <= cfg_write;
--      acc_wdata <= cfg_wdata[27:0];
--    end
 +  logic clk_access;
 +
 +  sde_clock_gate u_access_gate (
@@ -222,12 +212,10 @@ diff -ruN a/rtl/sde_channel_regs.sv b/rtl/sde_channel_regs.sv
 +  );
 +
 +  always_ff @(posedge clk_access) begin
-+    acc_write <= cfg_write;
-+    acc_wdata <= cfg_wdata[27:0];
-   end
- 
-   // READ DATA AND ACKNOWLEDGE
-@@ -246,13 +279,30 @@
+     if (pl_access) begin
+       acc_write <= cfg_write;
+       acc_wdata <= cfg_wdata[27:0];
+@@ -246,13 +281,30 @@
  
    always_ff @(posedge clk_core) begin
      if (!rst_n) begin
@@ -263,14 +251,11 @@ diff -ruN a/rtl/sde_channel_regs.sv b/rtl/sde_channel_regs.sv
    end
 diff -ruN a/rtl/sde_engine.sv b/rtl/sde_engine.sv
 --- a/rtl/sde_engine.sv	2026-12-25 22:12:05.940493633 +0000
-+++ b/rtl/sde_engine.sv	2026-12-25 22:17:48.164967476 +0000
-@@ -263,9 +263,20 @@
++++ b/rtl/sde_engine.sv	2026-12-26 01:18:13.308092061 +0000
+@@ -263,6 +263,19 @@
      end else if (pop || !queue_valid[0]) begin
        head <= incoming;
      end
--    if (done_valid) begin
--      tail <= incoming;
--    end
 +  end
 +
 +  // The second entry is clocked only when a word completes, which keeps the engine gate open.
@@ -284,13 +269,12 @@ diff -ruN a/rtl/sde_engine.sv b/rtl/sde_engine.sv
 +  );
 +
 +  always_ff @(posedge clk_tail) begin
-+    tail <= incoming;
-   end
- 
-   assign wr_valid = queue_valid[0];
+     if (done_valid) begin
+       tail <= incoming;
+     end
 diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
 --- a/rtl/sde_replay.sv	2026-12-25 22:12:05.940691501 +0000
-+++ b/rtl/sde_replay.sv	2026-12-25 22:19:57.891106396 +0000
++++ b/rtl/sde_replay.sv	2026-12-26 01:18:13.306465274 +0000
 @@ -2,6 +2,7 @@
  module sde_replay (
    input  logic        clk_core,
@@ -299,16 +283,11 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
  
    // CONTROL
    input  logic        trig,
-@@ -99,12 +100,19 @@
+@@ -99,7 +100,16 @@
      end
    end
  
 -  always_ff @(posedge clk_core) begin
--    if (entry_read_q2) begin
--      nxt_start_q  <= pl_rdata[10:0];
--      nxt_length_q <= pl_rdata[21:11];
--      nxt_repeat_q <= pl_rdata[27:22];
--    end
 +  logic clk_next;
 +
 +  sde_clock_gate u_next_gate (
@@ -319,13 +298,10 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
 +  );
 +
 +  always_ff @(posedge clk_next) begin
-+    nxt_start_q  <= pl_rdata[10:0];
-+    nxt_length_q <= pl_rdata[21:11];
-+    nxt_repeat_q <= pl_rdata[27:22];
-   end
- 
-   // WORD ADDRESS GENERATOR
-@@ -148,7 +156,17 @@
+     if (entry_read_q2) begin
+       nxt_start_q  <= pl_rdata[10:0];
+       nxt_length_q <= pl_rdata[21:11];
+@@ -148,7 +158,17 @@
      end
    end
  
@@ -344,7 +320,7 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
      if (cur_load) begin
        cur_addr_q   <= nxt_start_q;
        cur_start_q  <= nxt_start_q;
-@@ -180,11 +198,14 @@
+@@ -180,11 +200,14 @@
      end
    end
  
@@ -360,7 +336,7 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
      return_last_q <= {return_last_q[READ_LATENCY-2:0], rd_last_q};
    end
  
-@@ -219,11 +240,26 @@
+@@ -219,11 +242,28 @@
      end
    end
  
@@ -382,8 +358,10 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
 +    );
 +
 +    always_ff @(posedge clk_place) begin
-+      data_q <= rd_data;
-+      last_q <= return_last_q[READ_LATENCY-1];
++      if (push && queue_wr_ptr_q == 2'(i)) begin
++        data_q <= rd_data;
++        last_q <= return_last_q[READ_LATENCY-1];
++      end
      end
 +
 +    assign queue_data_q[i] = data_q;
@@ -391,7 +369,7 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
    end
  
    // GEARBOX
-@@ -328,16 +364,34 @@
+@@ -328,13 +368,33 @@
      end
    end
  
@@ -416,24 +394,19 @@ diff -ruN a/rtl/sde_replay.sv b/rtl/sde_replay.sv
 +  always_ff @(posedge clk_port) begin
      if (fetch_go) begin
        pl_addr <= fetch_index_q[5:0];
--    end else if (acc_go) begin
-+    end else begin
+     end else if (acc_go) begin
        pl_addr  <= acc_index;
        pl_wdata <= acc_wdata;
      end
--    if (acc_stage_q2) begin
--      acc_rdata <= pl_rdata;
--    end
 +  end
 +
 +  always_ff @(posedge clk_return) begin
-+    acc_rdata <= pl_rdata;
-   end
- 
- endmodule
+     if (acc_stage_q2) begin
+       acc_rdata <= pl_rdata;
+     end
 diff -ruN a/rtl/sde_scheduler.sv b/rtl/sde_scheduler.sv
 --- a/rtl/sde_scheduler.sv	2026-12-25 22:12:05.940821709 +0000
-+++ b/rtl/sde_scheduler.sv	2026-12-25 22:17:15.416645409 +0000
++++ b/rtl/sde_scheduler.sv	2026-12-26 01:18:13.310238303 +0000
 @@ -78,6 +78,8 @@
      logic         load;
      logic         still_active;
@@ -461,7 +434,7 @@ diff -ruN a/rtl/sde_scheduler.sv b/rtl/sde_scheduler.sv
            end
            if (slot_seg_end[s]) begin
              active <= 1'b0;
-@@ -116,20 +110,59 @@
+@@ -116,16 +110,60 @@
  
          // descriptor restarts the slot from rest
          if (load && smp_sos) begin
@@ -469,21 +442,17 @@ diff -ruN a/rtl/sde_scheduler.sv b/rtl/sde_scheduler.sv
 -          pending      <= 1'b0;
 -          first        <= 1'b1;
 -          held         <= '0;
--          beat_in_word <= 2'd0;
--          word_addr    <= smp_data[10:0];
--          words_left   <= smp_data[21:11];
 +          active  <= (smp_data[21:11] != 11'd0);
 +          pending <= 1'b0;
-         end else if (load && still_active) begin
--          pending      <= 1'b1;
--          sample_index <= 3'd0;
++        end else if (load && still_active) begin
 +          pending <= 1'b1;
-         end
-       end
-     end
- 
++        end
++      end
++    end
++
 +    // Out of reset, the sample registers are clocked only when the slot issues or loads, and the
-+    // word registers only at a word's last sample or a descriptor.
++    // word registers only at a word's last sample or a descriptor. Each keeps its load conditions,
++    // so that test mode, which opens every gate, leaves them as they were.
 +    sde_clock_gate u_sample_gate (
 +      .clk       (clk_core),
 +      .enable    (rst_n && (slot_issue[s] || load)),
@@ -499,34 +468,37 @@ diff -ruN a/rtl/sde_scheduler.sv b/rtl/sde_scheduler.sv
 +    );
 +
 +    always_ff @(posedge clk_sample) begin
-+      if (slot_issue[s]) begin
-+        sample_index <= sample_index + 3'd1;
-+        held         <= slot_sample[s];
-+        first        <= 1'b0;
-+      end
-+      if (load && smp_sos) begin
-+        first <= 1'b1;
-+        held  <= '0;
-+      end else if (load && still_active) begin
-+        sample_index <= 3'd0;
++      if (rst_n) begin
++        if (slot_issue[s]) begin
++          sample_index <= sample_index + 3'd1;
++          held         <= slot_sample[s];
++          first        <= 1'b0;
++        end
++        if (load && smp_sos) begin
++          first <= 1'b1;
++          held  <= '0;
++        end else if (load && still_active) begin
++          sample_index <= 3'd0;
++        end
 +      end
 +    end
 +
 +    always_ff @(posedge clk_word) begin
-+      if (slot_issue[s] && sample_index == 3'd7) begin
-+        beat_in_word <= beat_in_word + 2'd1;
-+      end
-+      if (slot_issue[s] && slot_word_end[s]) begin
-+        word_addr  <= word_addr + 11'd1;
-+        words_left <= words_left - 11'd1;
-+      end
-+      if (load && smp_sos) begin
-+        beat_in_word <= 2'd0;
-+        word_addr    <= smp_data[10:0];
-+        words_left   <= smp_data[21:11];
-+      end
-+    end
-+
-     // The beat register is clocked only when a sample beat loads, which saves its hold multiplexers.
-     sde_clock_gate u_beat_gate (
-       .clk       (clk_core),
++      if (rst_n) begin
++        if (slot_issue[s] && sample_index == 3'd7) begin
++          beat_in_word <= beat_in_word + 2'd1;
++        end
++        if (slot_issue[s] && slot_word_end[s]) begin
++          word_addr  <= word_addr + 11'd1;
++          words_left <= words_left - 11'd1;
++        end
++        if (load && smp_sos) begin
+           beat_in_word <= 2'd0;
+           word_addr    <= smp_data[10:0];
+           words_left   <= smp_data[21:11];
+-        end else if (load && still_active) begin
+-          pending      <= 1'b1;
+-          sample_index <= 3'd0;
+         end
+       end
+     end
