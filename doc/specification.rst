@@ -753,8 +753,9 @@ The breakdown of release 1.3 (``power-baseline``) puts 6.53 mW in the registers'
 while their clock runs in every cycle (or, for the engines' second write entry, whenever the engine
 runs). Release 1.4 (``eco/power/rtl.patch``, applied after the trigger delay patches to one source
 copy, ``make power-src``) clocks each such group through ``sde_clock_gate`` with the group's own
-load enable, open in test mode. No register changes its value in any cycle. The signals that the
-bound unit assertions name keep their names; the registers of per-engine, per-bank and per-place
+load enable, open in test mode. Each register keeps its load condition behind its gate, so no
+register changes its value in any cycle, in test mode too, where every gate is open. The signals
+that the bound unit assertions name keep their names; the registers of per-engine, per-bank and per-place
 groups move into the generate blocks of their gates (``g_req[e].data_q`` in place of
 ``req_data_q[e]``, which stays as a wire).
 
@@ -813,7 +814,9 @@ Equivalence
 
 The equivalence checker takes no second RTL reference as the candidate, so ``make eqcheck-rtl-1-4``
 proves a netlist of the 1.4 copy against the release 1.3 partition RTL at every output and RAM pin,
-with clock gates taken as load enables and scan enable and test mode held low. The sign-off
+with clock gates taken as load enables and scan enable and test mode held low (with test mode
+free the job ends with no answer; the top bench's resets run, which encodes in test mode, covers
+it by simulation). The sign-off
 command's own check proves the same netlist against the 1.4 RTL, so both releases' RTL describe
 it; for the release the job names the layout's final netlist. Registers are compared free, not
 paired, because synthesis drops four unread ``cfg_wdata_q`` bits and joins bits of the engines'
