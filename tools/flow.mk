@@ -1,12 +1,13 @@
 # Commands of the channel partition's synthesis (gatesyn) and layout (laypnr on the ORFS makefile).
-# flow/sde_channel.mk includes this file again once it has set SDE_CHANNEL_*; the rules are made then.
+# flow/sde_channel.mk includes this file again once it has set SDE_CHANNEL_*; the rules are made then,
+# when SDE_CHANNEL_RESULTS exists, so that a build folder given on the command line gets them too.
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 SDE_CHANNEL_THREADS ?= 8
 SDE_CHANNEL_PNR_RUN = $(LAYPNR) -exit -threads $(SDE_CHANNEL_THREADS)
 
-ifdef SDE_CHANNEL_BUILD
+ifdef SDE_CHANNEL_RESULTS
 ifndef SDE_CHANNEL_RULES
 SDE_CHANNEL_RULES := 1
 
