@@ -36,6 +36,7 @@ power-bench-assertions:
 CH14_BUILD := $(BUILD)/sde_channel_1_4
 CH14_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) SDE_CHANNEL_BUILD=$(CH14_BUILD) \
   SDE_CHANNEL_CONFIG=flow/sde_channel_1_4/config.mk SDE_CHANNEL_RTL="$(POWER_CHANNEL_FILES)" \
+  SDE_CHANNEL_CTS_INPUTS="$(SDE_CHANNEL_CTS_INPUTS) flow/sde_channel_1_4/cts_setup.tcl" \
   CHANNEL_BUILD=$(CURDIR)/$(CH14_BUILD)
 
 .PHONY: sde_channel_1_4-synth sde_channel_1_4-place sde_channel_1_4-cts sde_channel_1_4-route \

@@ -9,3 +9,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../sde_channel/config.mk
 # hand.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# CLOCK GATES
+# Gates far from their registers move to them before the tree is built (cts_setup.tcl).
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sde_channel_1_4/cts_setup.tcl
