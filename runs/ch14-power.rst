@@ -136,3 +136,35 @@ lines of the whole run::
 
 The mutant check's survivors are 17 and 100, as in release 1.3, and 30 (the scheduler word count,
 killed outside the bench by ``make power-long-segments``).
+
+A fault in test mode, found by the top's whole run
+--------------------------------------------------
+
+The whole run of ``sde_top_1_4`` on ch14-route-1 failed ``gatesim`` and could not start
+``mutants``: the top bench's resets run (seed 4), which encodes a word per slot in test mode, lost
+crossbar requests and found a gap in the bitstream of every channel, on the RTL as Yosys reads it
+and on both netlists (``build/signoff/sde_top_1_4/gatesim``). ``make power-bench-assertions`` had
+shown the same miss and it was overlooked. The patch had dropped the load conditions of the
+registers behind nine of the new gates, and test mode opens every gate, so those registers loaded
+in every cycle there. The equivalence job holds test mode low and did not see it. Commit 98603d1
+gives every gated register its load condition back (and the scheduler's slot registers their hold
+in reset); all 18 bench runs then pass on the RTL. ch14-route-1's figures above are of the faulty
+patch and are not the release's.
+
+The same top run also failed ``electrical`` on the input slew at the partition's sample pins (run
+record ``ch14-port``).
+
+ch14-route-2
+------------
+
+The fixed patch (35,261 cells after synthesis, the enable multiplexers back) laid out by the same
+flow gave 17.113 mW (82.4%) and ``power_mw`` 73.775 mW in its whole run with ``--record``, which
+failed setup by 0.8 ps at one register port input and the port register skew (53.5 ps against
+45.5 ps) and clock pin slew (62.5 ps at TT) checks; those rows stand in signoff/pending. Its tree
+reaches 209 to 320 ps at SS (skew 110.5 ps), with the crossbar's arbitration and bank input
+registers last: a bank input gate sits 70 um from its registers, beside its enable's logic, and its
+clock pin sees 172 ps of slew at FF. With the released top (``make r14-targets``) flat setup misses
+by 93.5 ps at SS, the partition's hold buffers reach 10.2% of its cell area and the port registers
+arrive 48 ps (SS) and 32 ps (FF) late. The next layout moves every gate that placement left more
+than 10 um from its registers to their centre before the tree is built
+(flow/sde_channel_1_4/cts_setup.tcl).
