@@ -309,25 +309,22 @@ added for them:
   replays or register accesses) saw no difference, and one-cycle resets, which the specification
   does not allow, do show one. This is reasoning and simulation, not a proof.
 
-The release 1.4 partition's draw (``sde_channel_1_4``, the channel bench, default seed) catches 28
-of 30 over all modules and 17 of 20 in control logic, against the same bars, with one more in each
-proved equivalent. Its survivors:
+The release 1.4 partition's draw (``sde_channel_1_4``, the channel bench, default seed, run
+ch14-route-3) catches 28 of 30 over all modules and 18 of 20 in control logic, against the same
+bars. Its survivors:
 
-* 17 and 100 are 15 and 99 above (the same faults on the same logic).
+* 17 and 101 are 15 and 99 above (the same faults on the same logic).
 * 30: bit 6 of a scheduler slot's word count stuck at 0 after its decrement. No segment in the
   bench's data is longer than 32 words, so the locked bench cannot reach it. ``make
   power-long-segments`` (``tests/power``, a unit bench of the scheduler written from the
   specification) runs segments of 65 to 2,047 words on every slot and checks each update's address,
   word end and segment end; it catches the fault (``make power-long-segments-fault``) and passes on
   release 1.3's scheduler too.
-* 101: the word gate's inner condition ``sample_index == 3'd7`` on a slot's word position stuck at
-  1, and 103: the pass gate's inner condition ``issue`` on the replay's read address stuck at 1.
-  Each inner condition repeats a term of its gate's enable, so a register behind the gate sees an
-  edge only when the enable holds: in 101 an issue opens the word gate only at the last sample of a
-  beat, and a descriptor in the same cycle sets the position to 0 after it; in 103 the read address
-  and its last flag take a value in a cycle that issues no read, which no read or queue entry then
-  takes, since each is taken only with the read that its issue started. Neither can change a port.
-  This is reasoning, not a proof.
+* 102: the word gate's inner condition ``sample_index == 3'd7`` on a slot's word position stuck at
+  1. The condition repeats a term of the gate's enable, so in the functional mode the position sees
+  an edge with an issue only at the last sample of a beat, and a descriptor in the same cycle sets
+  it to 0 after the increment. In test mode, where every gate is open, the position would advance at
+  every issue; no bench run issues samples in test mode. This is reasoning, not a proof.
 
 Release 1.2 trigger delay
 -------------------------

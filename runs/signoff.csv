@@ -18,20 +18,20 @@ sde_channel,wire_length_um,368450
 sde_channel_1_4,bench_encode_bits_per_cycle,11.9051
 sde_channel_1_4,bench_encode_ideal_bits_per_cycle,12
 sde_channel_1_4,bench_stream_bits_per_cycle,16
-sde_channel_1_4,cell_area_um2,7159.23
-sde_channel_1_4,cell_dynamic_power_mw,17.1129
+sde_channel_1_4,cell_area_um2,6822.11
+sde_channel_1_4,cell_dynamic_power_mw,16.8251
 sde_channel_1_4,core_area_um2,20351.8
 sde_channel_1_4,die_area_um2,21000
 sde_channel_1_4,encode_rate_ratio,0.992092
 sde_channel_1_4,excepted_endpoints,0
 sde_channel_1_4,exceptions,4
-sde_channel_1_4,hold_slack_ns,0.005838
+sde_channel_1_4,hold_slack_ns,0.000916
 sde_channel_1_4,period_ns,0.909
-sde_channel_1_4,power_mw,73.7754
-sde_channel_1_4,setup_slack_ns,-0.000793
+sde_channel_1_4,power_mw,73.4852
+sde_channel_1_4,setup_slack_ns,0.020856
 sde_channel_1_4,synth_cells,35261
 sde_channel_1_4,timed_endpoints,37778
-sde_channel_1_4,wire_length_um,392830
+sde_channel_1_4,wire_length_um,386068
 sde_top,bench_encode_bits_per_cycle,11.863
 sde_top,bench_encode_ideal_bits_per_cycle,12
 sde_top,bench_stream_bits_per_cycle,16
