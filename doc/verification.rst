@@ -323,8 +323,10 @@ bars. Its survivors:
 * 102: the word gate's inner condition ``sample_index == 3'd7`` on a slot's word position stuck at
   1. The condition repeats a term of the gate's enable, so in the functional mode the position sees
   an edge with an issue only at the last sample of a beat, and a descriptor in the same cycle sets
-  it to 0 after the increment. In test mode, where every gate is open, the position would advance at
-  every issue; no bench run issues samples in test mode. This is reasoning, not a proof.
+  it to 0 after the increment. In test mode, where every gate is open, the position advances at
+  every issue; the resets run, which encodes in test mode, checks only that each word differs from
+  the reference there, which it does either way. No port differs in the functional mode; this is
+  reasoning, not a proof.
 
 Release 1.2 trigger delay
 -------------------------
