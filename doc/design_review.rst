@@ -500,11 +500,12 @@ as below.
        window of the top's tree.
      - high
      - The partition's tree settings are unchanged (50 ps aim, BUFx16f leaves, 40 pins within
-       20 um) and every new gate gets a leaf tree behind it; savings come from gating only. 112
-       engine clock pins reach 60.9 ps at SS in the top's flat timing (open), and a 45 ps aim made
-       the tree deeper still. The port register window is not met: the 1.4 tree is a level deeper and the
-       port registers arrive 16.9 ps (SS) and 7.6 ps (FF) late on average. Leaves of their own
-       for the port registers were tried and taken out again (run record ``ch14-port``). Open.
+       20 um), every new gate gets a leaf tree behind it and sits by its registers; savings come
+       from gating only. Not met: the 1.4 tree is deeper, so in the top's flat timing the skew
+       inside a partition is 80.1 ps, 256 engine clock pins reach 63.1 ps and the port registers
+       arrive 14.3 ps (SS) and 3.4 ps (FF) late on average. Leaves of their own for the port
+       registers and a 45 ps aim were tried and taken out again (run records ``ch14-port`` and
+       ``ch14-power``). Open.
      - The top's clock targets at SS and FF on the 1.4 partition (``make r14-targets``); ``make
        port-clock``, flat, all eight placements, SS and FF.
    * - DR-23

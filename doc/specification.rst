@@ -795,19 +795,21 @@ falls and the outline stays, so the utilization is reported, not padded back.
 
 The top's tree was balanced against the partition's clock arrival at its port registers, so each
 port register must stay within 5 ps of release 1.3's at SS and FF (``make port-clock``, flat, all
-eight placements). With the gates, the tree builder's tree comes out one level deeper, and the 1.4
-partition puts the port registers 16.9 ps (SS) and 7.6 ps (FF) later than release 1.3's on average.
-Leaves of their own for the port registers, fed to release 1.3's arrivals, brought the mean within
-3 ps but left a spread of about 6 ps, and broke the skew inside the partition, the insertion delay
-and the clock pin slew (run record ``ch14-port``); they are not in the flow. The window is open
-(Closed and open, in the README).
+eight placements). With the gates, the tree builder's tree comes out deeper: on the 1.4 partition of
+this release so far (run ``ch14-route-3``) the registers' latency is 191.6 to 261.5 ps at SS
+against 178.3 to 227.1 ps, and the port registers arrive 14.3 ps (SS) and 3.4 ps (FF) later than
+release 1.3's on average. Leaves of their own for the port registers brought the mean within 3 ps
+but left a spread of about 6 ps and broke the skew inside the partition, the insertion delay and
+the clock pin slew (run record ``ch14-port``); they are not in the flow. The window is open, as
+are the skew inside a partition (80.1 ps at SS) and the clock pin slew at 256 engine pins (63.1 ps)
+in the top's flat timing.
 
 The overlay keeps the partition's tree settings of release 1.1 (a 50 ps aim, BUFx16f leaf
-drivers, 40 pins within 20 um). The first layout routed 112 engine clock pins to 60.9 ps at SS in
-the top's flat timing, against 60 ps; a 45 ps aim made the tree deeper still (latency 225 to 295 ps
-at SS, skew 70 ps) and was dropped, so that item is open too. The overlay's slew and load repairs
-keep 20% in hand, since the first layout routed the scan enable to 51 register pins past the
-320 ps limit (run record ``ch14-power``).
+drivers, 40 pins within 20 um); a 45 ps aim made the tree deeper still and was dropped. Before the
+tree is built it moves every clock gate more than 10 um from its registers to their centre
+(``cts_setup.tcl``), since a bank input gate left beside its enable's logic gave 110 ps of skew.
+Its slew and load repairs keep 20% in hand, since the first layout routed the scan enable to 51
+register pins past the 320 ps limit (run record ``ch14-power``).
 
 Equivalence
 ~~~~~~~~~~~

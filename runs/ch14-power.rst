@@ -168,3 +168,35 @@ by 93.5 ps at SS, the partition's hold buffers reach 10.2% of its cell area and 
 arrive 48 ps (SS) and 32 ps (FF) late. The next layout moves every gate that placement left more
 than 10 um from its registers to their centre before the tree is built
 (flow/sde_channel_1_4/cts_setup.tcl).
+
+ch14-route-3: the 1.4 partition of this session
+-----------------------------------------------
+
+The fixed patch, with the clock gates moved to their registers before the tree (commit 449ae84),
+laid out by ``make sde_channel_1_4-views`` at eight threads, and its whole run with ``--record``
+(figures in runs/signoff.csv):
+
+========================  ==================  ==================
+Figure                    1.3                 1.4 (ch14-route-3)
+========================  ==================  ==================
+cell_dynamic_power_mw     20.767              16.825 (81.0%)
+power_mw                  77.429              73.485
+Cells after synthesis     35,221              35,261
+Cell area (um2)           6,702               6,822.1
+Setup at SS (ps)          +27.5               +20.9
+Hold at FF (ps)           +4.5                +0.9
+Clock latency at SS (ps)  178.3-227.1         191.6-261.5
+Skew at SS, FF (ps)       48.8, 32.4          69.8, 46.2
+Mutants caught            29 of 30, 19 of 20  28 of 30, 18 of 20
+========================  ==================  ==================
+
+Every check of the whole run passed but ``slack`` and ``clocks``, which failed only on the three
+pending rows of ch14-route-2, under which nothing failed any more; the rows were removed after the
+run (commit 26536d2), and no whole run was made again before this record.
+
+With the released top (``make r14-targets``): flat timing passes (setup +13.3 ps at SS, hold +4.8
+ps at FF), as do the hold buffers (6.07% of the partition's cell area), SLVT (5.74%), insertion
+(631.4 ps) and the skew across the levels (90.3 ps at SS). The skew inside each partition is
+80.1 ps at SS against 60 ps (57.1 ps at FF), and 256 engine clock pins reach 63.1 ps of slew at SS
+against 60 ps. ``make port-clock`` reads the port registers +14.3 ps (SS) and +3.4 ps (FF) late on
+average with a spread of 7 to 11 ps; 2,480 of 3,536 register-corner pairs miss the 5 ps window.
