@@ -192,7 +192,9 @@ Mutants caught            29 of 30, 19 of 20  28 of 30, 18 of 20
 
 Every check of the whole run passed but ``slack`` and ``clocks``, which failed only on the three
 pending rows of ch14-route-2, under which nothing failed any more; the rows were removed after the
-run (commit 26536d2), and no whole run was made again before this record.
+run (commit 26536d2). A whole run without ``--record`` on the same layout at 85148dc then gave
+``SIGNOFF PASS sde_channel_1_4: 30 passed; not applicable: antenna, rebuilt, levels, faults``, the
+record check comparing its figures with runs/signoff.csv.
 
 With the released top (``make r14-targets``): flat timing passes (setup +13.3 ps at SS, hold +4.8
 ps at FF), as do the hold buffers (6.07% of the partition's cell area), SLVT (5.74%), insertion
