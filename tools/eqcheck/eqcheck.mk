@@ -59,12 +59,13 @@ eqcheck-top: $(EQCHECK_TOP_NETLIST) $(EQCHECK_TOP_DIR)/in/ref.v $(EQCHECK_TOP_DI
 	tools/eqcheck/run.sh $(EQCHECK_TOP_DIR) sde_top $(EQCHECK_TOP_NETLIST) tools/eqcheck/sde_top.yaml \
 	  $(EQCHECK_THREADS) $(EQCHECK_WALL_S) $(EQCHECK_LIBS)
 
-# TRIGGER DELAY ECO
+# ECO'D TOPS
 # The ECO'd top against the patched RTL (make eco-src writes it), with the patched top's synthesis
-# run again for its stages.
-EQCHECK_ECO_DIR = $(EQCHECK_BUILD)/trig_delay
-EQCHECK_ECO_RTL = $(call EQCHECK_FILES,eco/trig_delay/design.json)
-EQCHECK_ECO_NETLIST ?= build/sde_top/orfs/results/asap7/sde_top/trig_delay/6_final.v
+# run again for its stages: the trigger delay ECO, or the ECO that ECO_NAME names on the command line.
+EQCHECK_ECO_NAME ?= $(or $(ECO_NAME),trig_delay)
+EQCHECK_ECO_DIR = $(EQCHECK_BUILD)/$(EQCHECK_ECO_NAME)
+EQCHECK_ECO_RTL = $(call EQCHECK_FILES,eco/$(EQCHECK_ECO_NAME)/design.json)
+EQCHECK_ECO_NETLIST ?= build/sde_top/orfs/results/asap7/sde_top/$(EQCHECK_ECO_NAME)/6_final.v
 
 .PHONY: equivalence-eco
 
@@ -73,10 +74,10 @@ $(EQCHECK_ECO_DIR)/synth/synth.v: $(EQCHECK_ECO_RTL) $(EQCHECK_TOP_SDC) tools/to
 	mkdir -p $(EQCHECK_ECO_DIR)/synth
 	gatesyn tools/eqcheck/synth_stages.tcl $(EQCHECK_ECO_DIR)/in/stages tools/top_gatesyn.tcl \
 	  $(EQCHECK_ECO_DIR)/synth/synth.v $(EQCHECK_ECO_DIR)/synth $(EQCHECK_TOP_SDC) \
-	  $(EQCHECK_THREADS) $(EQCHECK_TOP_PARTITION_LIB) $(sort $(wildcard build/trig_delay/src/rtl/*.sv)) \
+	  $(EQCHECK_THREADS) $(EQCHECK_TOP_PARTITION_LIB) $(sort $(wildcard build/$(EQCHECK_ECO_NAME)/src/rtl/*.sv)) \
 	  > $(EQCHECK_ECO_DIR)/synth/synth.log 2>&1
 
-$(EQCHECK_ECO_DIR)/in/ref.v: $(EQCHECK_ECO_RTL) eco/trig_delay/design.json
+$(EQCHECK_ECO_DIR)/in/ref.v: $(EQCHECK_ECO_RTL) eco/$(EQCHECK_ECO_NAME)/design.json
 	mkdir -p $(dir $@)
 	gatesyn ref --top sde_top --blackbox sde_channel $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
 	  --findings $@.findings --threads $(EQCHECK_THREADS) -o $@ $(EQCHECK_ECO_RTL) > $(EQCHECK_ECO_DIR)/ref.log 2>&1
