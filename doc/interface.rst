@@ -63,9 +63,9 @@ Encoder arithmetic.
 * A sample beat dealt to a slot with no open segment is dropped, DROPPED_BEATS counts one and
   FLAGS.DROPPED_BEAT is set.
 
-With E = ENGINES below 8 the partition takes 2 E beats per 16 cycles on average for as long as
-beats are offered, which is 12 beats per 16 cycles at the design's six engines. At 8 engines or
-more it takes one beat per cycle.
+With E = ENGINES below 8 the partition takes at least 2 E beats per 16 cycles on average for as
+long as beats are offered, which is 12 beats per 16 cycles at the design's six engines. At 8
+engines or more it takes one beat per cycle.
 
 Bitstream and trigger
 ~~~~~~~~~~~~~~~~~~~~~
@@ -111,9 +111,10 @@ Address Name               Access Content
 other                      R/W    reads 0, writes ignored
 ======= ================== ====== ==============================================================
 
-* STATUS bits 2:0 are all 0 while the reader is idle, and at most one of them is 1. ENCODE_BUSY is
-  1 while a segment is open or a word is on its way to a bank. Once STATUS reads ENCODE_BUSY = 0,
-  a later read of SEGMENTS and WORDS_WRITTEN includes every word of the closed segments.
+* STATUS bits 2:0 give the reader's state in the cycle after the read's ``cfg_req``. They are all
+  0 while the reader is idle, and at most one of them is 1. ENCODE_BUSY is 1 while a segment is
+  open or a word is on its way to a bank. Once STATUS reads ENCODE_BUSY = 0, a later read of
+  SEGMENTS and WORDS_WRITTEN includes every word of the closed segments.
 * The counters wrap at 2^32. A write of any value clears a counter. An event in the cycle in
   which the clearing write takes effect is counted after the clear.
 * A FLAGS bit is set by its event and cleared by writing 1 to it. A bit whose event falls in the
@@ -130,9 +131,16 @@ Replay control
 An entry plays words start to start + length - 1 (modulo 2,048), repeat + 1 times. The list ends at
 the first entry of length 0 or after entry 63, whichever comes first.
 
-* ARM while idle loads entry 0. If its length is 0, the reader stays idle and FLAGS.EMPTY_LIST is
-  set. Otherwise STATUS shows PREFETCHING, and the channel becomes ARMED within 24 cycles after the
-  ARM write's ``cfg_ack``, once four words or the whole list are ready.
+A CTRL write acts on the reader's state in the cycle before its ``cfg_ack``. The reader is PLAYING
+from the cycle before its first value is on ``bs_data``, and idle from the cycle before its last
+value is. An ARM whose ``cfg_ack`` comes in the cycle of the last value or later therefore finds
+the reader idle.
+
+* ARM while idle loads entry 0, and STATUS shows PREFETCHING from the ARM write's ``cfg_ack``
+  cycle. If the length of entry 0 is 0, PREFETCHING lasts until that entry has been read, the
+  reader is idle from the fourth cycle after the ``cfg_ack``, and FLAGS.EMPTY_LIST is set.
+  Otherwise the channel becomes ARMED within 24 cycles after the ``cfg_ack``, once four words or
+  the whole list are ready.
 * A trigger while ARMED starts the replay (STATUS shows PLAYING) and counts in TRIGGERS.
 * STOP abandons a prefetch or a replay and returns the reader to idle. ``bs_valid`` is 0 from the
   cycle after the STOP write's ``cfg_ack``, so a replay can end at any 16-bit value.
@@ -227,7 +235,9 @@ Port                    Dir   Width  Edge     Clock, budget    Function
 ======================= ===== ====== ======== ================ ================================================
 
 Each channel's sample and bitstream lanes behave as the partition's ports, with added latency.
-``smp_ready[c]`` does not depend on ``smp_valid[c]`` in the same cycle.
+Each sample lane has one valid/ready station of two beats at the west pins, and the lanes of
+channels 2, 3, 6 and 7 have one more. Each station adds one cycle. ``smp_ready[c]`` does not
+depend on ``smp_valid[c]`` in the same cycle.
 
 Register port
 ~~~~~~~~~~~~~
@@ -237,7 +247,7 @@ The slave takes NONSEQ and SEQ transfers alike. IDLE and BUSY transfers and cycl
 
 * Only 32-bit word accesses exist. A transfer with ``ahb_hsize`` other than 2, with
   ``ahb_haddr[1:0]`` nonzero, or to an address outside the map gets the two-cycle ERROR response
-  and has no effect.
+  without wait states and has no effect.
 * ID and CORE_STATUS are answered in the fabric domain without wait states, during a core reset
   too. Every other access crosses into the core domain with wait states, one at a time and in
   order.
@@ -281,17 +291,24 @@ The timebase is 0 in the first cycle after the core logic leaves reset and count
 ``clk_core``. A TIME_LO read and the following TIME_HI read return one consistent 64-bit value.
 
 The queue holds up to eight entries {time T, mask} and serves them in the order of their pushes.
-Its head is examined against the timebase every cycle.
+In every cycle the sequencer judges entries against the timebase of the cycle before. An entry is
+judged from the second cycle after its push, and only when every entry ahead of it has left the
+queue or leaves in that cycle without firing. A judged entry fires if the timebase was at T, and
+is removed without firing if the timebase was past T.
 
 * An entry fires when the timebase reaches T. It then triggers the channels in its mask, whose
   first valid bits are on the top's ``bs_data`` in the cycle in which the timebase is T + 10.
 * An entry fires on time if T is later than the timebase at the end of the SEQ_PUSH write that
   pushed it and at least 4 later than the time of every entry ahead of it. An entry whose T is not
-  later than the timebase when that write starts is removed without firing and sets SEQ_LATE. In
-  every other case the entry either fires on time or is removed in that way, and it never fires
-  at another time.
+  later than the timebase when that write starts is removed without firing when it is first
+  judged. In every other case the entry either fires on time or is removed without firing, and it
+  never fires at another time.
+* A judged entry that is removed without firing sets SEQ_LATE, which IRQ_STATUS bit 0 shows from
+  the second cycle after the removal.
 * A push that finds eight entries is dropped and sets SEQ_OVERFLOW.
-* SEQ_FLUSH empties the queue. An entry whose T falls within the flush write may still fire.
+* SEQ_FLUSH empties the queue and sets no SEQ_LATE for the entries that it removes. An entry whose
+  T falls within the flush write may still fire, and one judged past its T within the write may
+  still set SEQ_LATE.
 
 If ``trig_in`` is sampled high at edge n, the channels in TRIG_MASK start and their first valid
 bits leave the ``bs_data`` pins at edge n + 9. Each cycle in which ``trig_in`` is high is one
@@ -384,18 +401,24 @@ edge as the master.
 A core reset alone:
 
 * From the fourth edge of ``clk_core`` after ``rst_core_n`` falls, ``smp_ready``, ``bs_valid`` and
-  ``bs_data`` are 0. Beats accepted and not yet dealt to a slot are lost.
+  ``bs_data`` are 0. Beats accepted and not yet dealt to a slot are lost. ``smp_ready`` rises at
+  the third edge of ``clk_core`` after the core logic leaves reset.
 * The timebase, the queue, the top and channel registers clear, and every replay and segment ends.
   Bank and playlist contents are kept as for the partition.
-* ID and CORE_STATUS are answered normally, and CORE_STATUS reads 0 once the fabric side sees the
-  reset. Every other mapped address gets ERROR while the core domain is in reset and until
-  CORE_STATUS reads 1 again, at the latest four edges of ``clk_fabric`` after the core logic
-  leaves reset.
+* ID and CORE_STATUS are answered normally. CORE_STATUS reads 0, and every other mapped address
+  gets ERROR, for every address phase sampled from the third edge of ``clk_fabric`` after the
+  second edge of ``clk_core`` that follows the fall of ``rst_core_n``. It is the fourth edge of
+  ``clk_fabric`` when the core side's change at that edge of ``clk_core`` falls within the setup
+  and hold window of the fabric side's first synchronizer stage, or when ``rst_core_n`` falls
+  within the setup and hold window of an edge of ``clk_core``. This lasts until CORE_STATUS reads
+  1 again, at the latest four edges of ``clk_fabric`` after the core logic leaves reset.
 * An access in flight completes with OKAY if its acknowledge reached the fabric side before the
   reset, and with ERROR otherwise. A write that ends with ERROR may have taken effect.
 * ``ahb_irq`` falls.
 * TRIG_DELAY clears, and every trigger issued before the reset and not yet at its channel is
   cleared with it.
+* A ``trig_in`` sampled at or before the edge at which the core logic leaves reset is ignored, and
+  one sampled later is a trigger.
 
 A fabric reset alone:
 
@@ -406,8 +429,8 @@ A fabric reset alone:
 * The transfer whose address phase is sampled at the first edge that samples ``rst_fabric_n`` high
   is taken, like any later one.
 * Replay, encoding, the timebase and the sequencer go on.
-* An access in flight is performed at most once, and its response is lost. The first access
-  after the reset waits until the core side has finished it.
+* An access in flight is performed at most once, and its response is lost. The first access that
+  crosses into the core domain after the reset waits until the core side has finished it.
 
 Both resets together give both outcomes. In test mode the core reset follows its pin without the
 synchronizer.
