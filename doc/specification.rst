@@ -719,10 +719,92 @@ Sign-off of the released top
 
 ``signoff/sde_top_1_3.toml`` is the release 1.2 configuration with the landing supply file: the
 top's locked limits, the patched RTL, the ECO's netlist and layout, its [frozen] table against the
-1.1 database and the ECO's goals. ``make signoff`` signs off the partition and this top, runs the
-drop check alone with one point a bump beside it, and then the released top's own checks
+1.1 database and the ECO's goals. ``make signoff-1.3`` signs off the partition and this top, runs
+the drop check alone with one point a bump beside it, and then the released top's own checks
 (``make r13-checks``). The earlier tops' whole runs are ``make signoff-1.1`` and ``make
-signoff-1.2``, and their configurations and pending rows stay as recorded.
+signoff-1.2``. Each top configuration whose drop check counts the partition's power names the
+partition's whole run report, and each of these targets makes that run first where the report is
+missing.
+
+Release 1.3.1: the trigger sequencer's head
+-------------------------------------------
+
+Release 1.1's sequencer compared the timebase with its head entry alone and cleared the compare in
+the cycle after every pop, so each entry held the head for two cycles, whether it fired or was
+removed. k removed entries ahead of an entry delayed its first compare by 2 k cycles, and an entry
+that met the on-time rule (interface specification, Timebase and trigger sequencer) could pass its
+time before it was compared and be removed as late: an entry 4 after a head with two late entries
+between them never fired, nor one 7 after four entries at T to T + 3, nor one behind entries that
+passed while a later head waited. Moving the head by one entry a cycle is not enough: the rule asks
+that every entry whose time has passed ahead of the first one that has not leave without spending
+its time, up to seven of them.
+
+Logic
+~~~~~
+
+* An entry stays in its slot from its push until it fires or is removed. A one-hot head and a
+  held bit per slot give the queue's order; a push fills the slot after the last held one.
+* Every slot's time is compared with the timebase in 16-bit segments registered each cycle, as the
+  head's was, so a decision still uses the timebase of the cycle before, and the latency (first bits
+  at T + 10 + d_c) is unchanged. A slot's compare is valid from the second cycle after its push.
+* In each cycle every entry whose time has passed, with only such entries ahead of it, is removed,
+  and the first entry that has not passed fires if the timebase was at its time. Entries behind a
+  firing entry are judged in the next cycle. SEQ_LATE, overflow and flush are as before:
+  ``late`` pulses in the cycle after any removal, a push to eight entries is dropped, and a flush
+  empties the queue.
+* The head compare's registers keep their names (slot 0's segments and the scalar valid bit); the
+  other slots' compares, the held bits, the head and the filled slot add 80 registers. The top with
+  both patches synthesizes to 19,726 cells with 6,070 registers, against 19,132 and 5,918 for
+  release 1.1's top (run record ``seq-route``).
+
+Method
+~~~~~~
+
+* The RTL, bench and model changes are patches in ``eco/trig_seq``, applied after release 1.2's to
+  a copy under ``build/trig_seq/src`` (``make seq-src``).
+* The top is laid out again from that RTL by the top's own flow and settings, in a build folder of
+  its own (``make seq-flow``), under release 1.3's partition and its views. An ECO on the released
+  top was not taken: its patch plan matches a synthesized netlist whose names are the layout's, and
+  the released layout is release 1.1's netlist with the release 1.2 ECO's cells, of which no
+  synthesized netlist exists. The new layout also carries the trigger delay logic as synthesized
+  RTL.
+* The floorplan takes every signal pin with its layer and box from the released top
+  (``flow/sde_top_1_3_1/pins.tcl``, written by ``make seq-pins`` from the released layout and
+  checked against it by ``make seq-pins-check``), so the chip sees the released top's ports, pins,
+  pin order and outline.
+* ``signoff/sde_top_1_3_1.toml`` signs it off with the top's locked limits and the landing supply
+  file of release 1.3, the patched RTL as its design, release 1.3's partition with its whole run's
+  report, the bench's trigger delay goals, and a [frozen] table that keeps the released top's ports,
+  pins, pin order and outline.
+* The release 1.2 ECO's scripts and patches stay in the tree. ``make eco`` still builds the released
+  top, and ``make signoff-1.1``, ``-1.2`` and ``-1.3`` sign off the earlier configurations.
+
+Verification
+~~~~~~~~~~~~
+
+* The top bench's test ``seq_head`` (bench patch in ``eco/trig_seq``) runs the four failing inputs of
+  the released sequencer: two to six late entries between a head and an entry 4 after it, entries
+  at T to T + 3 before one at T + 7, and entries that pass while a later head waits. In each,
+  channel 7's first bits must leave ``bs_data`` in the cycle in which the timebase is T_X + 10.
+* ``make seq-rule`` runs a unit bench of the sequencer with random late, close and later pushes and
+  flushes, at four seeds and two push rates, and checks every issue against the rule: each entry
+  that meets the on-time rule fires at T, and no entry fires at another time. ``make
+  seq-rule-fail`` runs it on release 1.1's sequencer, where it fails.
+* The model's sequencer removes every passed entry ahead of the first one that has not at each
+  timebase value, with a model test of the same inputs.
+
+Targets
+~~~~~~~
+
+================================= ================ ============================================
+Target                            Bound            Derivation
+================================= ================ ============================================
+Every locked limit of the top     as released      the new layout is signed off as a whole
+Ports, pins, pin order, outline   the released     the chip's connections to the top do not
+                                  top's            change
+Channel c's trigger latency       exactly 9 + d_c  release 1.2's, measured by the same bench
+Supply drop at the landings       2%               release 1.3's bump interface
+================================= ================ ============================================
 
 Release 1.4: dynamic power at the workload
 ------------------------------------------

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
 --- a/rtl/sde_trigger_seq.sv	2026-12-26 11:56:58.789685398 +0000
-+++ b/rtl/sde_trigger_seq.sv	2026-12-26 11:56:58.790730105 +0000
-@@ -13,22 +13,34 @@
++++ b/rtl/sde_trigger_seq.sv	2026-12-26 12:00:33.100774972 +0000
+@@ -13,22 +13,36 @@
    input  logic [7:0]  trig_mask,
    output logic [7:0]  issue,
    output logic [3:0]  depth,
@@ -32,9 +32,11 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
 +  logic [DEPTH-1:0] head;            // one-hot: the head slot
 +  logic [DEPTH-1:0] tail;            // one-hot: the slot that a push fills
 +  logic             trig_port;
-+  logic [3:0]       compare_eq [DEPTH];
-+  logic [3:0]       compare_passed [DEPTH];
-+  logic [DEPTH-1:0] compare_valid;
++  logic [4*DEPTH-1:0] compare_eq;    // slot s in bits 4s+3:4s
++  logic [4*DEPTH-1:0] compare_passed;
++  logic             compare_valid;   // no push filled a slot in the cycle before
++  logic [DEPTH-1:0] filled;          // one-hot: the tail slot of the cycle before
++  logic [DEPTH-1:0] valid;           // the slot's compare is of its entry
 +  logic [DEPTH-1:0] slot_equal;      // the timebase was at the entry's time
 +  logic [DEPTH-1:0] slot_passed;     // the timebase was past the entry's time
 +  logic [DEPTH-1:0] blocking;        // held, and not known to have passed
@@ -49,7 +51,7 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
  
    // TRIGGER PIN REGISTER
    always_ff @(posedge clk) begin
-@@ -39,31 +51,77 @@
+@@ -39,31 +53,79 @@
      end
    end
  
@@ -59,27 +61,25 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
 +  // COMPARE, STAGE 1
 +  // Every slot's time is compared with the timebase in 16-bit segments registered here and
 +  // combined in the next cycle, so a decision uses the timebase value of the cycle before. A
-+  // compare is valid from the second cycle after the entry's push until the entry leaves.
++  // compare is valid from the second cycle after the entry's push until the entry leaves: in the
++  // cycle after a push, the slot that it filled has none.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
--      compare_valid <= 1'b0;
--      compare_eq <= '0;
--      compare_passed <= '0;
-+      compare_valid <= '0;
-+      for (int s = 0; s < DEPTH; s++) begin
-+        compare_eq[s] <= '0;
-+        compare_passed[s] <= '0;
-+      end
+       compare_valid <= 1'b0;
++      filled <= '0;
+       compare_eq <= '0;
+       compare_passed <= '0;
      end else begin
 -      compare_valid <= (depth != 4'd0) && !pop && !flush;
 -      for (int k = 0; k < 4; k++) begin
 -        compare_eq[k] <= (time_now[16*k +: 16] == entry_time[0][16*k +: 16]);
 -        compare_passed[k] <= (time_now[16*k +: 16] > entry_time[0][16*k +: 16]);
-+      compare_valid <= flush ? '0 : held & ~gone;
++      compare_valid <= !push_accept;
++      filled <= tail;
 +      for (int s = 0; s < DEPTH; s++) begin
 +        for (int k = 0; k < 4; k++) begin
-+          compare_eq[s][k] <= (time_now[16*k +: 16] == entry_time[s][16*k +: 16]);
-+          compare_passed[s][k] <= (time_now[16*k +: 16] > entry_time[s][16*k +: 16]);
++          compare_eq[4*s+k] <= (time_now[16*k +: 16] == entry_time[s][16*k +: 16]);
++          compare_passed[4*s+k] <= (time_now[16*k +: 16] > entry_time[s][16*k +: 16]);
 +        end
        end
      end
@@ -98,13 +98,18 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
 +  // first entry that has not passed fires if the timebase was at its time. An entry whose compare
 +  // is not valid yet blocks the entries behind it; only the last pushed entry can be one.
 +  always_comb begin
++    head[0] = from_head[0];
++    for (int s = 1; s < DEPTH; s++) begin
++      head[s] = from_head[s] && !from_head[s-1];
++    end
 +    for (int s = 0; s < DEPTH; s++) begin
-+      slot_equal[s] = compare_valid[s] && (&compare_eq[s]);
-+      slot_passed[s] = compare_valid[s]
-+                    && (compare_passed[s][3]
-+                    || (compare_eq[s][3] && compare_passed[s][2])
-+                    || (compare_eq[s][3] && compare_eq[s][2] && compare_passed[s][1])
-+                    || (compare_eq[s][3] && compare_eq[s][2] && compare_eq[s][1] && compare_passed[s][0]));
++      valid[s] = held[s] && (compare_valid || !filled[s]);
++      slot_equal[s] = valid[s] && (&compare_eq[4*s +: 4]);
++      slot_passed[s] = valid[s]
++                    && (compare_passed[4*s+3]
++                    || (compare_eq[4*s+3] && compare_passed[4*s+2])
++                    || (compare_eq[4*s+3] && compare_eq[4*s+2] && compare_passed[4*s+1])
++                    || (compare_eq[4*s+3] && compare_eq[4*s+2] && compare_eq[4*s+1] && compare_passed[4*s]));
 +    end
 +    blocking = held & ~slot_passed;
 +    // A slot at or after the head slot is blocked by a blocking slot from the head slot up to it; a
@@ -133,10 +138,6 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
 +    // The slots that leave are a run from the head slot on, and the new head slot follows it. A run
 +    // that reaches the last slot wraps to slot 0; one of all eight slots leaves the head slot as it is.
 +    from_head_next = gone[DEPTH-1] ? ~(gone & ~from_head) : (from_head & ~gone);
-+    head[0] = from_head[0];
-+    for (int s = 1; s < DEPTH; s++) begin
-+      head[s] = from_head[s] && !from_head[s-1];
-+    end
 +    // The tail slot follows the last held slot, and is the head slot in an empty queue.
 +    for (int s = 0; s < DEPTH; s++) begin
 +      tail[s] = (depth == 4'd0) ? head[s] : (held[(s + DEPTH - 1) % DEPTH] && !held[s]);
@@ -145,7 +146,7 @@ diff -ruN a/rtl/sde_trigger_seq.sv b/rtl/sde_trigger_seq.sv
  
    // ISSUE REGISTER
    always_ff @(posedge clk) begin
-@@ -71,37 +129,38 @@
+@@ -71,37 +133,38 @@
        issue <= '0;
        late <= 1'b0;
      end else begin

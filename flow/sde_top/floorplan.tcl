@@ -89,3 +89,19 @@ set test_ports [port_names $test_ports]
 set_io_pin_constraint -pin_names $test_ports -region bottom:$test_x0-[expr {$pll_x0 - 12}]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# PINS OF THE RELEASED TOP
+# A later layout of the top keeps the released top's pins, with their layers and boxes, where
+# TOP_PIN_PLACEMENT names them.
+proc released_pin {name layer x0 y0 x1 y1} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
+if {[info exists ::env(TOP_PIN_PLACEMENT)] && $::env(TOP_PIN_PLACEMENT) ne ""} {
+    source $::env(TOP_PIN_PLACEMENT)
+}

@@ -7,7 +7,10 @@ BENCH_BUILD := build/checks/bench
 BENCH_ASSERTIONS := tb/sde_unit_assertions.sv
 BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x28.sv
 BENCH_CHANNEL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sde_channel.json'))['files']))")
-BENCH_TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The top's runs are those of the top that make signoff builds, on its patched copy (make seq-src).
+BENCH_TOP_DESIGN ?= eco/trig_seq/design.json
+BENCH_TOP_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_TOP_DESIGN)'))['files']))")
+BENCH_TOP_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_TOP_DESIGN)'))['bench']['files']))")
 
 # The faults: the engine never pops its write buffer, and a slot takes its next beat with samples left.
 BENCH_FAULT_ENGINE := s/assign pop = queue_valid\[0\] && wr_ready;/assign pop = 1'b0;/
@@ -52,7 +55,7 @@ endef
 
 bench-assertions:
 	$(call bench_runs,designs/sde_channel.json,sde_channel_tb,$(BENCH_CHANNEL_FILES),$(BENCH_BUILD)/sde_channel)
-	$(call bench_runs,design.json,sde_top_tb,$(BENCH_TOP_FILES),$(BENCH_BUILD)/sde_top)
+	$(call bench_runs,$(BENCH_TOP_DESIGN),sde_top_tb,$(BENCH_TOP_FILES),$(BENCH_BUILD)/sde_top,$(BENCH_TOP_BENCH))
 
 bench-assertions-fail:
 	$(call bench_fault,engine,$(BENCH_FAULT_ENGINE),sde_engine.sv,write_buffer_overflow)
