@@ -566,9 +566,11 @@ A review of release 1.3 (commit a886879) found four cases.
      - low
      - Both rows and the specification's Drop at the top give the split of ``top-ir-split`` (10.1
        of 20.7 mV in M8, 3.5 mV of spreading at the one-point feed, 3.6 mV in the pin strap) and
-       say that the released top closes the item under the landing feed. Tried again in this
-       session, the check passed on both tops (0.40% on VDD), and the rows were removed.
-     - The specification, Drop at the top; run record ``tool-retry``.
+       say that the released top closes the item under the landing feed. Run again with each
+       partition's power from the partition's whole run report, which each of these
+       configurations now names, the check reads 2.659% on VDD and 2.231% on VSS on both tops,
+       and both rows stand with that figure.
+     - The specification, Drop at the top; run record ``drop-rows``.
    * - R-21
      - The engine's second write buffer entry was shown unreachable only within a bounded check
        (48 cycles from reset, once 80).

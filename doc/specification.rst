@@ -498,10 +498,11 @@ pins, which the partition's own 1% holds at the supply (Power, above):
   ``top-grid-1`` reads up to 3.05%. The split of run top-ir-split (Where the drop lies, below)
   places 10.1 of 20.7 mV in M8, 3.5 mV in the M9 spreading at the one-point feed, 3.6 mV in the
   pin strap, 1.6 mV in the M9 mesh, 1.5 mV in the M7 bundle and joints and 0.4 mV in all cuts, at
-  ``u_ch4``'s worst VDD node. With straps at the kit's maximum width, this item stood open as a
-  tool item for the release 1.1 and 1.2 configurations, which keep one feed point a bump, until the
-  check as installed in release 1.4's session read 0.40% on VDD and 0.36% and 0.37% on VSS for
-  them, its worst nodes at top cells (run record ``tool-retry``). Release 1.3 (below) signs off the
+  ``u_ch4``'s worst VDD node. With straps at the kit's maximum width, this item stays open as a
+  tool item for the release 1.1 and 1.2 configurations, which keep one feed point a bump. Run
+  again with each partition's 77.43 mW from the partition's whole run, the check reads 2.659% on
+  VDD and 2.231% on VSS for both, and 113.5 to 116.0 mA a rail cross the M6 to M7 cuts inside each
+  partition's outline in its solve (run record ``drop-rows``). Release 1.3 (below) signs off the
   same layout with the bump interface.
 
 Budgets and checks

@@ -37,7 +37,7 @@ R13_GAP_COUNT ?= 200
 # and the drop at every partition from both runs' voltage files.
 R13_ONE_POINT := $(BUILD)/signoff/$(R13_NAME).one_point
 
-r13-one-point:
+r13-one-point: channel-report
 	signoff run signoff/sde_top_trig_delay.toml --only ir -j $(SIGNOFF_JOBS) --out $(R13_ONE_POINT)
 
 r13-drop-table:

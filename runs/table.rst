@@ -39,4 +39,5 @@ ch14-route-1    channel     final (GDS)   e9539f8      +35.2    0        +2.0   
 ch14-route-2    channel     final (GDS)   4b72af8      -0.8     -0.8     +5.8      0      0           7,159; 17.113 mW; tree skew 110 ps
 ch14-route-3    channel     final (GDS)   449ae84      +20.9    0        +0.9      0      0           6,822; 16.825 mW (81.0%)
 tool-retry      top         drop check    85148dc      \-       \-       \-        \-     \-          1.1 and 1.2 tops: 0.40% VDD
+drop-rows       top         drop check    e7b3a1a      \-       \-       \-        \-     \-          1.1 and 1.2 tops: 2.659% VDD
 ==============  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================

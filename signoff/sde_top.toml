@@ -19,6 +19,7 @@ name = "sde_channel"
 lef = "build/sde_top/views/sde_channel.lef"
 gds = "build/sde_channel/final.gds"
 lib = { slow = "build/sde_top/views/sde_channel_slow.lib", typical = "build/sde_top/views/sde_channel_typical.lib", fast = "build/sde_top/views/sde_channel_fast.lib" }
+report = "build/signoff/sde_channel/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
