@@ -108,8 +108,9 @@ from its pin, so its synchronizer does not stand in the way of capture. The fabr
 synchronizer.
 
 The six-engine partition has 9,059 scan flops, so its chains hold 1,132 or 1,133 flops each, as the
-floorplan check counts them after stitching. The top's own 5,921 flops come to about 740 per top
-chain. Loading the longest chain therefore takes about 11.3 us of shift.
+floorplan check counts them after stitching. The top's own 6,068 scan flops (release 1.3.1) fill
+seven core-domain chains of 847 or 848 and one fabric chain of 137. Loading the longest chain
+therefore takes about 11.3 us of shift.
 
 Hand-off package
 ----------------

@@ -384,49 +384,88 @@ Its one survivor is the same mutant as the default draw's survivor above, the in
 engine's second write buffer entry, which no allowed input fills. No mutant in the new or changed
 logic survives.
 
+Release 1.3.1 sequencer head
+----------------------------
+
+The top bench of release 1.3.1 is release 1.2's with the patch in ``eco/trig_seq``, written from
+the interface specification (Timebase and trigger sequencer), and it runs on the copy with both
+patches. Release 1.2's ten runs are unchanged, and one run is added.
+
+================ ==============================================================================
+Run              Content
+================ ==============================================================================
+seq_head         eight rounds with every d_c at 0: a head, two late entries (time 0) and an
+                 entry X 4 after the head on channel 7; entries at T to T + 3 and X at T + 7;
+                 two to six late entries between a head and X 4 after it; T, T + 3, four
+                 entries at T + 1 that pass while T + 3 waits, and X at T + 7. In each, channel
+                 7's first bits must leave ``bs_data`` in the cycle in which the timebase is
+                 T_X + 10, channel 7 counts one trigger and no missed one, the rule's other
+                 entries start at T + 10 or not at all, and SEQ_STATUS, SEQ_LATE and SEQ_OVERFLOW
+                 end as the rule gives
+================ ==============================================================================
+
+seq_head fails on release 1.1's sequencer in all eight rounds (24 errors, seeds 1 to 12) and passes
+on the mended one, in the simulator and in Verilator. ``make seq-rule`` adds a unit bench of the
+sequencer against the rule with random late, close and later pushes and flushes (four runs of
+200,000 cycles); every run passes on the mended sequencer and each fails on the released one (146
+to 844 errors), which ``make seq-rule-fail`` checks. Known weaknesses:
+
+* seq_head keeps at least 950 cycles between a push's end and its entry's time, so it never tries
+  the edge of the on-time rule; the unit bench does, against the cycle of the push at the
+  sequencer rather than the end of the AHB write.
+* In case 2 the close entries share channel 0, so a wrong-time start there is bounded only by its
+  MISSED_TRIGGERS count; case 4 puts them on separate armed channels.
+* The interface specification does not say when a late entry that waits behind a later head
+  leaves the queue, so SEQ_STATUS is not checked before the head fires.
+* One seed a run, as for release 1.2's runs.
+
 Other checks
 ------------
 
 Our own checks cover what the sign-off command does not. ``make ci`` runs the model tests, the
 benches, coverage and mutants, the flow of both levels through the final layout, the early sign-off
 on the placed layouts, the netlist checks and the sign-off command's layout checks on the routed
-levels. ``make signoff`` clears both levels' build folders, runs the same flow and the trigger
-delay ECO, the whole sign-off of the partition and of the released top, the drop check alone with
-one point a bump, the same netlist checks, the released top's own checks (``r13-checks``) and the
-hand-off. ``make signoff-1.1`` and ``signoff-1.2`` run the earlier tops' whole sign-off with their
-own checks.
+levels. ``make signoff`` clears the build folders, runs the partition's flow, the released top's
+(release 1.1's flow and the trigger delay ECO) and the release 1.3.1 top's, the whole sign-off of
+the partition and of ``sde_top_1_3_1``, the same netlist checks, the 1.3.1 top's own checks
+(``seq-checks``) and the hand-off. ``make signoff-1.1``, ``signoff-1.2`` and ``signoff-1.3`` run the
+earlier tops' whole sign-off with their own checks, and ``signoff-1.4`` release 1.4's.
 
 =============================================== ============================================ ===================
 Check                                           Make target                                  Runs in
 =============================================== ============================================ ===================
 Four-state reset simulation of each level       ``reset-sim-channel``, ``reset-sim-top``     ``make ci``,
+                                                (1.3.1 RTL), and on the 1.3.1 top's netlist  ``make signoff``
+                                                in ``seq-netlist-checks``
+Scan shift through every chain of each level    ``scan-sim-channel``; ``scan-sim-top`` in    ``make ci``,
+                                                ``seq-netlist-checks``                       ``make signoff``
+Equivalence of each level's last netlist        ``eqcheck-channel``; the 1.3.1 top against   ``make ci``,
+                                                its patched RTL in ``seq-netlist-checks``    ``make signoff``
+Sequencer against the on-time rule              ``seq-rule``, ``seq-rule-fail``              ``make ci``,
                                                                                              ``make signoff``
-Scan shift through every chain of each level    ``scan-sim-channel``, ``scan-sim-top``       ``make ci``,
-                                                                                             ``make signoff``
-Equivalence of each level's last netlist        ``eqcheck-channel``, ``eqcheck-top``         ``make ci``,
-                                                                                             ``make signoff``
-Benches with the unit assertions bound in       ``bench-assertions``,                        ``make ci``,
-                                                ``bench-assertions-fail``                    ``make signoff``
+Benches with the unit assertions bound in       ``bench-assertions`` (the 1.3.1 top's        ``make ci``,
+                                                runs), ``bench-assertions-fail``             ``make signoff``
 Crossbar wait of an engine's request            ``formal-crossbar-wait``,                    ``make ci``,
                                                 ``formal-crossbar-wait-fail``                ``make signoff``
 Floorplan and scan check of the placed          ``sde_channel-check``, in ``flow-ci``        ``make ci``,
 partition                                                                                    ``make signoff``
 Slack gate on the flow's timing reports         ``flow/check_slack.py``, in ``flow-ci``      ``make ci``,
-                                                                                             ``make signoff``
+                                                and ``seq-flow``                             ``make signoff``
 Bump feed points against the supply plan        ``sde_top-bumps-check``,                     ``make ci``,
                                                 ``sde_top_1_3-bumps-check``                  ``make signoff``
-Layout targets                                  ``targets-layout``                           ``make signoff``
-Flat timing across both levels                  ``targets-flat-timing``                      ``make signoff``
-Clock tree figures                              ``targets-clock``                            ``make signoff``
-Partition supply drop at the top                ``targets-ir``                               ``make signoff``
-Split of the top's drop by resistor class       ``targets-ir-split``, in ``r13-ir``          ``make signoff``
-Check's drop at every partition, both feeds     ``r13-drop-table``                           ``make signoff``
-Flow's hold slack against sign-off's            ``r13-hold-gap`` (released top),             ``make signoff``,
-                                                ``sde_top-hold-gap`` (release 1.1 top)       ``signoff-1.1``
-Release 1.2 ECO: patched model tests, bench,    ``eco-ci``                                   ``make ci``
+Released top's pins in the 1.3.1 floorplan      ``seq-pins-check``                           ``make signoff``
+Layout targets, flat timing, clock tree         ``targets-layout``, ``targets-flat-timing``, ``make signoff``
+figures, partition supply drop at the top       ``targets-clock``, ``targets-ir``, in
+                                                ``seq-checks``
+Flow's hold slack against sign-off's            ``sde_top-hold-gap``, in ``seq-checks``;     ``make signoff``,
+                                                ``r13-hold-gap`` (release 1.3 top)           ``signoff-1.1``,
+                                                                                             ``signoff-1.3``
+Split of the top's drop by resistor class       ``targets-ir-split``, in ``r13-ir``          ``signoff-1.3``
+Check's drop at every partition, both feeds     ``r13-drop-table``                           ``signoff-1.3``
+Release 1.2 ECO: patched model tests, bench,    ``eco-ci``                                   outside both
 ECO stage, routing, slack and frozen checks
-Release 1.2 ECO: targets, equivalence to the    ``eco-checks``, in ``r13-checks``            ``make signoff``,
-patched RTL, reset and scan simulations                                                      ``signoff-1.2``
+Release 1.2 ECO: targets, equivalence to the    ``eco-checks``, in ``r13-checks``            ``signoff-1.2``,
+patched RTL, reset and scan simulations                                                      ``signoff-1.3``
 =============================================== ============================================ ===================
 
 * The reset simulation (``tests/reset``) holds each reset for its minimum length with both clocks

@@ -89,6 +89,7 @@ seq-early:
 	  --out $(BUILD)/ci/$(SEQ_CONFIG).early
 
 seq-layout-ci:
+	$(MAKE) sde_top-bumps-check
 	$(SEQ_TOP_MAKE) sde_top_1_3-bumps-check
 	signoff run signoff/$(SEQ_CONFIG).toml --only placement,macros,grid,routing,slack -j $(LAYOUT_CORES) \
 	  --out $(BUILD)/ci/$(SEQ_CONFIG).layout

@@ -79,6 +79,34 @@ sde_top_1_3,setup_slack_ns,0.015004
 sde_top_1_3,synth_cells,19394
 sde_top_1_3,timed_endpoints,27309
 sde_top_1_3,wire_length_um,714327
+sde_top_1_3_1,bench_encode_bits_per_cycle,11.863
+sde_top_1_3_1,bench_encode_ideal_bits_per_cycle,12
+sde_top_1_3_1,bench_stream_bits_per_cycle,16
+sde_top_1_3_1,bench_trigger_delay_latency_ch0_cycles,9
+sde_top_1_3_1,bench_trigger_delay_latency_ch1_cycles,10
+sde_top_1_3_1,bench_trigger_delay_latency_ch2_cycles,11
+sde_top_1_3_1,bench_trigger_delay_latency_ch3_cycles,12
+sde_top_1_3_1,bench_trigger_delay_latency_ch4_cycles,13
+sde_top_1_3_1,bench_trigger_delay_latency_ch5_cycles,14
+sde_top_1_3_1,bench_trigger_delay_latency_ch6_cycles,15
+sde_top_1_3_1,bench_trigger_delay_latency_ch7_cycles,15
+sde_top_1_3_1,bench_trigger_delay_offset_error_cycles,0
+sde_top_1_3_1,bench_trigger_latency_cycles,9
+sde_top_1_3_1,bench_trigger_latency_spread_cycles,0
+sde_top_1_3_1,cell_area_um2,4752.64
+sde_top_1_3_1,core_area_um2,247519
+sde_top_1_3_1,die_area_um2,252102
+sde_top_1_3_1,die_aspect_ratio,1.99985
+sde_top_1_3_1,excepted_endpoints,4640
+sde_top_1_3_1,exceptions,16
+sde_top_1_3_1,hold_slack_ns,0.010118
+sde_top_1_3_1,max_delays_ns,10.909
+sde_top_1_3_1,period_ns,0.909
+sde_top_1_3_1,power_mw,634.685
+sde_top_1_3_1,setup_slack_ns,0.016252
+sde_top_1_3_1,synth_cells,19718
+sde_top_1_3_1,timed_endpoints,27629
+sde_top_1_3_1,wire_length_um,714394
 sde_top_trig_delay,bench_encode_bits_per_cycle,11.863
 sde_top_trig_delay,bench_encode_ideal_bits_per_cycle,12
 sde_top_trig_delay,bench_stream_bits_per_cycle,16

@@ -40,4 +40,6 @@ ch14-route-2    channel     final (GDS)   4b72af8      -0.8     -0.8     +5.8   
 ch14-route-3    channel     final (GDS)   449ae84      +20.9    0        +0.9      0      0           6,822; 16.825 mW (81.0%)
 tool-retry      top         drop check    85148dc      \-       \-       \-        \-     \-          1.1 and 1.2 tops: 0.40% VDD
 drop-rows       top         drop check    e7b3a1a      \-       \-       \-        \-     \-          1.1 and 1.2 tops: 2.659% VDD
+seq-route-1     top         final (GDS)   \-           pass     0        pass      0      0           before the pin file; [frozen] fails
+seq-route-4     top         final (GDS)   b966558      +16.3    0        +10.1     0      0           4,752.6; PASS (1.3.1 top)
 ==============  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
