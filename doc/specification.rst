@@ -730,15 +730,10 @@ missing.
 Release 1.3.1: the trigger sequencer's head
 -------------------------------------------
 
-Release 1.1's sequencer compared the timebase with its head entry alone and cleared the compare in
-the cycle after every pop, so each entry held the head for two cycles, whether it fired or was
-removed. k removed entries ahead of an entry delayed its first compare by 2 k cycles, and an entry
-that met the on-time rule (interface specification, Timebase and trigger sequencer) could pass its
-time before it was compared and be removed as late: an entry 4 after a head with two late entries
-between them never fired, nor one 7 after four entries at T to T + 3, nor one behind entries that
-passed while a later head waited. Moving the head by one entry a cycle is not enough: the rule asks
-that every entry whose time has passed ahead of the first one that has not leave without spending
-its time, up to seven of them.
+Release 1.3.1 mends the trigger sequencer's head, so that the on-time rule (interface
+specification, Timebase and trigger sequencer) holds whatever entries stand ahead of an entry:
+every entry whose time has passed ahead of the first one that has not leaves without spending
+that entry's time, up to seven of them in one cycle. The partition is release 1.3's.
 
 Logic
 ~~~~~
@@ -753,8 +748,8 @@ Logic
   firing entry are judged in the next cycle. SEQ_LATE, overflow and flush are as before:
   ``late`` pulses in the cycle after any removal, a push to eight entries is dropped, and a flush
   empties the queue.
-* The head compare's registers keep their names (slot 0's segments and the scalar valid bit); the
-  other slots' compares, the held bits, the head and the filled slot add 80 registers. The top with
+* Slot 0's compare segments and the scalar valid bit carry the names of release 1.1's head compare;
+  the other slots' compares, the held bits, the head and the filled slot add 80 registers. The top with
   both patches synthesizes to 19,726 cells with 6,070 registers, against 19,132 and 5,918 for
   release 1.1's top (run record ``seq-route``).
 

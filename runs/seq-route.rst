@@ -6,6 +6,17 @@ sequencer head, under release 1.3's partition (specification, Release 1.3.1). Th
 the runs that decided the method and the layout, on a build rebuilt from e7b3a1a (``make flow-ci``
 and ``make eco-src eco``, which reproduced release 1.2's ECO counts and [frozen] table).
 
+Cause
+-----
+
+Release 1.1's sequencer compared the timebase with its head entry alone and cleared the compare in
+the cycle after every pop, so each entry held the head for two cycles, whether it fired or was
+removed. k removed entries ahead of an entry delayed its first compare by 2 k cycles, and an entry
+that met the on-time rule could pass its time before it was compared and be removed as late: an
+entry 4 after a head with two late entries between them never fired, nor one 7 after four entries
+at T to T + 3, nor one behind entries that passed while a later head waited. A head that moves on
+by one entry a cycle still loses such an entry behind four or more removed ones.
+
 Sequencer
 ---------
 

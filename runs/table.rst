@@ -42,4 +42,5 @@ tool-retry      top         drop check    85148dc      \-       \-       \-     
 drop-rows       top         drop check    e7b3a1a      \-       \-       \-        \-     \-          1.1 and 1.2 tops: 2.659% VDD
 seq-route-1     top         final (GDS)   \-           pass     0        pass      0      0           before the pin file; [frozen] fails
 seq-route-4     top         final (GDS)   b966558      +16.3    0        +10.1     0      0           4,752.6; PASS (1.3.1 top)
+release-1.3.1   both        make signoff  47fb786      +16.3    0        +10.1     0      0           PASS both levels; 1.3.1 top
 ==============  ==========  ============  ===========  =======  =======  ========  =====  ==========  ===============================
